@@ -1,0 +1,182 @@
+Putumayo-ASTC specification
+===========================
+
+Putumayo-ASTC compresses resolved RGBA8 tiles into 128-bit ASTC LDR blocks
+in the render-to-texture path of a GPU, one encoder per render back end. It
+handles footprints from 4x4 to 6x6, one or two partitions and one or two
+weight planes. The macro runs on one 1.125 GHz clock (889 ps) in ASAP7.
+
+A probe ranks a shortlist of L candidate encodings for each tile. N
+identical candidate lanes (``astc_lane``, N = 12) try up to N candidates at
+once on a shared texel stream, and the top picks the least error and packs
+the winning block. The lane is hardened once and placed N times.
+
+The arithmetic of a candidate and of the probe is in :doc:`arithmetic`, the
+ports and the externally visible behavior in :doc:`interface`, and the
+generated seed and template tables in :doc:`tables`.
+
+Data flow
+---------
+
+A tile arrives on the resolve port as one header beat and ``ceil(T/4)``
+texel beats, where T is the footprint's texel count. The tile buffer writes
+it into a slot of one of its two banks, with the header (coordinates,
+footprint and L) in the slot's last word. The probe reads the complete tile
+twice and writes L descriptors into a shortlist slot.
+
+The sequencer starts a tile by reading its header into a tile record, which
+travels with the tile to the packer, so that tile and shortlist slots can be
+reused as soon as their last read is done. It then runs the tile in rounds
+of up to N candidates. During a round every lane with a live descriptor sees
+the same texel stream, one texel per cycle, three passes over the tile.
+Results go east along the spine to the select unit. When a round's winner
+beats the tile's best so far, the select unit reads that lane's result
+register into the tile's winner buffer. The packer encodes the block from
+the winner buffer and the tile record and writes the header word and the
+block word into the output FIFO.
+
+Round schedule
+--------------
+
+A round takes ``3T + G`` cycles, with fixed gaps of 16 cycles after pass 1
+(principal axis) and after pass 2 (quantization), so G = 32. The next round
+starts on the cycle after the last texel of pass 3.
+
+=========  =====  ==============  =========  ===============
+footprint  T      round (cycles)  required   bits per pixel
+=========  =====  ==============  =========  ===============
+4x4        16     80              80         8.00
+5x4        20     92                         6.40
+5x5        25     107                        5.12
+6x5        30     122                        4.27
+6x6        36     140             144        3.56
+=========  =====  ==============  =========  ===============
+
+With L = N every tile takes one round. A 2560x1440 frame has 102,400 6x6
+blocks or 230,400 4x4 blocks. At 1.125 GHz these take 12.7 ms and 16.4 ms,
+so one encoder keeps up with 60 frames/s (16.7 ms a frame) in either
+footprint.
+
+A longer shortlist adds rounds: ``ceil(L / N)`` rounds per tile. Next-round
+descriptors are loaded from the first cycle of the running round, so the
+loads have the whole round (at least 80 cycles) for N loads and never delay
+the stream.
+
+Lane
+----
+
+Each lane holds a running and a next descriptor, each with a live bit. The
+phases of a round are:
+
+========  ==================================================================
+phase     work
+========  ==================================================================
+pass 1    partition per texel, per partition count, four sums, ten products
+gap 1     scatter matrix, scale, three power-iteration steps, axis
+pass 2    projection per texel, extremes per partition, projections kept
+gap 2     endpoints, swap, color and weight ranks, unquantized grid weights
+pass 3    infill, interpolation, squared error, 24-bit sum, early abort
+========  ==================================================================
+
+The error loop (accumulator, add and compare with the best error) is one
+cycle and sets the lane's critical path. Every other per-texel operation is
+pipelined. The result register holds a round's result until the end of the
+next pass 3 that has a result, and the select unit reads a winner within 80
+cycles of the round's end. Eighty cycles is the shortest round (4x4), so the
+deadline holds whatever footprint follows.
+
+Memories
+--------
+
+=======================  =================  ==============  =======================
+instance                 macro              size (um)       use
+=======================  =================  ==============  =======================
+tile bank 0 and 1        fakeram_256x128    16.72 x 84      16 slots of 16 words
+shortlist bank 0 and 1   fakeram7_256x32    8.36 x 42       8 slots of 32 words
+output FIFO              fakeram_256x128    16.72 x 84      128 blocks of 2 words
+=======================  =================  ==============  =======================
+
+Every macro is single-port with a one-cycle registered read. The arbitration
+and slot rules are in :doc:`interface` (Shared resources). The memory views
+are typical-only, so their timing in this document is an estimate, and the
+constraints derate them by 10%.
+
+Clocks, reset and modes
+-----------------------
+
+One clock, ``clk``. Mode ``func`` runs it at 889 ps and mode ``shift`` at
+10 ns. Setup uncertainty is 27 ps and hold uncertainty 8 ps, with 5% OCV
+derates on cells and nets. Setup is signed off at SS (0.63 V, 100 C), hold
+at SS and FF.
+
+Reset. ``rst_n`` is synchronized by two flops with asynchronous assertion,
+the only flops without scan. The synchronized reset then passes exactly
+D = 3 register stages to every unit and every lane: a root stage, one stage
+in each spine stage or top unit, and the lane's input register. Every unit
+therefore leaves reset on the same cycle. All other flops are scan flops
+with a synchronous reset.
+
+Scan. Every flop but the two synchronizer stages is a scan flop. Each lane
+has two chains, and the top has 2N chains, chain k running through its spine
+segment and then through lane k/2. All chains shift on ``scan_en`` at
+100 MHz. Clock gates are explicit ``clock_gate`` instances whose test enable
+is ``scan_en``.
+
+Clock tree. The clock enters on the west edge at the spine's centre line.
+A trunk runs east along the spine, and each lane pair takes a tap to its two
+lane clock pins and its spine stage, balanced against the lane's own
+insertion delay. The SRAM clock pins hang on the register tree. Port budgets
+count from the mean clock arrival at the registers, so the macro's insertion
+delay does not eat the resolve port's third of a cycle, provided the port
+registers are clocked within 30 ps of that mean.
+
+Timing budgets
+--------------
+
+===============  =======================  ===============================
+interface        budget outside           left inside (889 ps, 27 ps)
+===============  =======================  ===============================
+resolve input    578 ps                   284 ps to the first flop
+``rsv_ready``    578 ps                   284 ps from the flop
+block port       400 ps each way          462 ps
+lane ports       registered both sides    one flop-to-flop hop each way
+SRAM read        218 ps + 10%             read data goes straight to a flop
+===============  =======================  ===============================
+
+Floorplan
+---------
+
+The lane is a rectangle of height to width 2:3 at 58% starting utilization,
+taken as the scan-inserted cell area over the core area. Its signal pins are
+on the south edge, and it routes on M1 to M6 with M6 supply straps as its
+power pins. The outline is set from the first synthesis, recorded in the
+runs record.
+
+The top places N/2 lanes in a north row (R0) and N/2 in a south row (MX),
+so that every lane's pins face the spine between the rows. Channels between
+lanes are 4 um with hard placement blockages. The spine is 92 um tall
+because the 84 um SRAMs stand upright in it. From west to east the spine
+holds the resolve port, the two tile banks facing a shared logic column, the
+probe with the two shortlist banks stacked, the spine stages at the centre of
+each lane pair, and at the east end the select unit, the packer and the
+output FIFO with its pins facing the packer. The resolve port is on the west
+edge and the block port on the east. Top signals use M1 to M7.
+
+Power
+-----
+
+Each lane has M1 and M2 rails and M5 and M6 straps. The top adds M7 straps
+dropping onto the lanes' M6 pins and the spine grid, and the M8 and M9 grid
+fed at the chip's bumps, 50 um apart for each rail. A bump is modelled as
+feed points along the M9 straps under its 16 um pad. The 3% static drop is
+split as 0.5% inside the lane and 2.5% at the top, since the drops of the
+two levels add. For the analysis the 256x128 macros take 4 mW each and the
+256x32 macros 2 mW each.
+
+Size
+----
+
+The plan estimates 26,000 cells for a lane and 15,000 for the top's own
+logic at N = 12, about 327,000 in all. The lane count is set within 12 to 16
+from the first synthesis's counts, and the counts by unit are kept in the
+runs record.

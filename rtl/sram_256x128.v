@@ -1,0 +1,20 @@
+// Single-port 256x128 SRAM with a one-cycle registered read
+module sram_256x128 (
+    input  wire         clk,
+    input  wire         enable,
+    input  wire         write,
+    input  wire [7:0]   address,
+    input  wire [127:0] write_data,
+    output wire [127:0] read_data
+);
+
+    fakeram_256x128 u_macro (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
