@@ -82,8 +82,23 @@ is the encoded value. For a range with a trit or a quint and ``n`` more
 bits, ranks below half the levels have the low bit ``m0 = 0``, and
 ``k = rank`` otherwise ``m0 = 1`` and ``k = levels - 1 - rank``. Then
 ``D = k mod 3`` (or ``mod 5``) is the trit (or quint) and ``k div 3``
-(or ``div 5``) gives the remaining bits above ``m0``. The model checks this
-mapping against the format's unquantization for every range.
+(or ``div 5``) gives the remaining bits above ``m0``. A range of only a
+trit or a quint (3 or 5 levels, weights only) has no ``m0``, and its rank is
+the encoded value. The model checks this mapping against the format's
+unquantization for every range.
+
+A descriptor is not valid when its weight range is above 11, it has dual
+plane with two partitions, no 2D block mode encodes its grid (a 6x6 grid
+with dual plane or with a weight range above 5), its weight count times
+planes exceeds 64, its weight bits lie outside 24 to 96, or its color range
+for its own CEM is below 4. CEM 8 with the second plane on A is valid: the
+plane-2 weights are encoded and alpha still decodes to 255.
+
+Integer sequence encoding. Where several packed values decode to the same
+trits or quints, the packer writes the largest of them, as the format's
+reference encoder tables do. A partial last group is padded with zero digits
+and only the bits of the values present are written. Every unused bit of the
+block is zero.
 
 Pass 1: partition and moments
 -----------------------------
