@@ -90,8 +90,11 @@ Throughput
 
 With L = N, a tile takes one round of ``3T + 32`` cycles: 80 cycles for
 4x4 and 140 for 6x6. A shortlist longer than N takes ``ceil(L / N)``
-rounds. The resolve port accepts a beat in every cycle while the tile
-buffer has a free slot.
+rounds. While the tile buffer has a free slot, the resolve port accepts
+most beats at once. Its writes come last in the tile bank's priority, so a
+4-entry write queue per bank absorbs the stream reads, and ``rsv_ready``
+falls for a few cycles while the probe reads a tile. A 4x4 tile needs 5
+beats in its 80 cycles, so the port keeps well ahead of the lanes.
 
 Reset
 -----

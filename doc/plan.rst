@@ -177,6 +177,9 @@ Size
 ----
 
 The plan estimates 26,000 cells for a lane and 15,000 for the top's own
-logic at N = 12, about 327,000 in all. The lane count is set within 12 to 16
+logic at N = 12, about 327,000 in all. A first mapping of the top's RTL
+without scan gave about 19,900 cells, mostly in the tile buffer's write
+queues, the two 512-bit winner buffers and the spine stages, so the top's
+share is corrected to 20,000. The lane count is set within 12 to 16
 from the first synthesis's counts, and the counts by unit are kept in the
 runs record.

@@ -209,7 +209,7 @@ TOP_CASES = {
     "mixed": (case_mixed, 102),
     "rounds": (case_rounds, 103),
     "burst": (lambda rng: case_stream(rng, 48), 104),
-    "long": (lambda rng: case_stream(rng, 140), 105),
+    "long": (lambda rng: case_stream(rng, 200), 105),
     "malformed": (case_malformed, 106),
     "reset_post": (case_reset_post, 107),
 }
