@@ -1,10 +1,9 @@
-// Candidate lane: one ASTC candidate per round over three passes of the texel stream.
-// Pass 1 accumulates per-partition moments, gap 1 finds each partition's
-// principal axis, pass 2 projects the texels on it and keeps the extremes,
-// gap 2 quantizes endpoints and weights, and pass 3 decodes every texel and
-// sums the squared error, aborting once the sum reaches the tile's best.
-// Gap 2 and pass 3 work from their own copy of the round's context, so the
-// next round's pass 1 can start on the cycle after the last pass-3 texel.
+// Candidate lane: tries one ASTC candidate per round on three passes of the texel stream.
+// Pass 1 sums per-partition moments, gap 1 finds each partition's principal
+// axis, pass 2 projects the texels and keeps the extremes, gap 2 quantizes the
+// endpoints and weights, and pass 3 decodes the tile and sums the squared error.
+// Gap 2 and pass 3 run from their own copy of the round's context, so the next
+// round's pass 1 can follow the last pass-3 texel directly.
 module astc_lane (
     input  wire        clk,
     input  wire        rst_n,
@@ -180,26 +179,31 @@ module astc_lane (
     wire two_partitions = run_word[0];
     wire [1:0] channel = run_word[20:19];
 
-    // Pass 1: three stages while the seed hash settles, then the moments
+    // Pass 1
+    // The moments wait three stages for the seed hash, which starts with the round.
     reg       p1_valid [1:4];
     reg       p1_last [1:4];
     reg [5:0] p1_index [1:4];
     reg [5:0] p1_position [1:3];
-    reg [31:0] p1_texel [1:4];
+    reg [31:0] p1_texel [1:2];
+    reg [31:0] p1_texel_4;
+    reg [31:0] product_texel;
     integer   s;
+
+    wire pass_1_live = pass_1_in && (round_start ? next_live : run_live);
 
     always @(posedge clk) begin
         if (reset) begin
             for (s = 1; s <= 4; s = s + 1)
                 p1_valid[s] <= 1'b0;
         end else begin
-            p1_valid[1] <= pass_1_in && (round_start ? next_live : run_live);
+            p1_valid[1] <= pass_1_live;
             for (s = 2; s <= 4; s = s + 1)
                 p1_valid[s] <= p1_valid[s-1];
         end
     end
 
-    wire pass_1_busy = pass_1_in || p1_valid[1] || p1_valid[2] || p1_valid[3] || p1_valid[4];
+    wire pass_1_busy = pass_1_live || p1_valid[1] || p1_valid[2] || p1_valid[3] || p1_valid[4];
     wire pass_1_clk;
 
     clock_gate u_pass_1_gate (
@@ -214,10 +218,11 @@ module astc_lane (
         p1_index[1] <= in_index;
         p1_position[1] <= texel_position(in_index, in_footprint);
         p1_texel[1] <= in_texel;
+        p1_texel[2] <= p1_texel[1];
+        p1_texel_4 <= product_texel;
         for (s = 2; s <= 4; s = s + 1) begin
             p1_last[s] <= p1_last[s-1];
             p1_index[s] <= p1_index[s-1];
-            p1_texel[s] <= p1_texel[s-1];
         end
         p1_position[2] <= p1_position[1];
         p1_position[3] <= p1_position[2];
@@ -236,37 +241,54 @@ module astc_lane (
         .partition      (hashed_partition)
     );
 
-    wire partition_4 = hashed_partition;
-
-    // Channel products, shared by pass 1 and the color quantization of pass 2
+    // Channel products
+    // The color quantization of pass 2 shares the multipliers of pass 1, so
+    // their input register is stage 3 of pass 1 and stage 7 of pass 2.
     reg        p2_valid [1:13];
     reg        p2_first [1:12];
     reg        p2_last [1:13];
     reg [5:0]  p2_index [1:12];
     reg        p2_partition [1:12];
-    reg [31:0] p2_texel [1:10];
+    reg [31:0] p2_texel [1:6];
+    reg [31:0] p2_late [8:10];
     reg [7:0]  p2_channel [11:12];
 
-    wire        products_busy = p1_valid[3] || p2_valid[8];
-    wire        products_clk;
+    reg          product_pass_2;
+    wire         product_input_clk;
+    wire         products_clk;
     wire [159:0] products;
+
+    always @(posedge clk) begin
+        product_pass_2 <= p2_valid[6];
+    end
+
+    clock_gate u_product_input_gate (
+        .clk         (clk),
+        .enable      (p1_valid[2] || p2_valid[6]),
+        .test_enable (scan_en),
+        .gated_clk   (product_input_clk)
+    );
+
+    always @(posedge product_input_clk) begin
+        product_texel <= p1_valid[2] ? p1_texel[2] : p2_texel[6];
+    end
 
     clock_gate u_products_gate (
         .clk         (clk),
-        .enable      (products_busy),
+        .enable      (p1_valid[3] || p2_valid[7]),
         .test_enable (scan_en),
         .gated_clk   (products_clk)
     );
 
     lane_products u_products (
         .clk             (products_clk),
-        .quantize        (!p1_valid[3]),
-        .texel           (p1_valid[3] ? p1_texel[3] : p2_texel[8]),
+        .quantize        (product_pass_2),
+        .texel           (product_texel),
         .levels_less_one (color_top),
         .products        (products)
     );
 
-    // Moments and the partition of every texel
+    // Moments and texel partitions
     wire         partition_clk;
     wire [11:0]  moment_count;
     wire [111:0] moment_sums;
@@ -276,10 +298,10 @@ module astc_lane (
     lane_moments u_moments (
         .clk       (clk),
         .scan_en   (scan_en),
-        .clear     (round_start),
+        .clear     (round_start && next_live),
         .valid     (p1_valid[4]),
-        .partition (partition_4),
-        .texel     (p1_texel[4]),
+        .partition (hashed_partition),
+        .texel     (p1_texel_4),
         .products  (products),
         .count     (moment_count),
         .sums      (moment_sums),
@@ -294,10 +316,10 @@ module astc_lane (
     );
 
     always @(posedge partition_clk) begin
-        partition_bits[p1_index[4]] <= partition_4;
+        partition_bits[p1_index[4]] <= hashed_partition;
     end
 
-    // Gap 1 and the projections of pass 2
+    // Gap 1 and projections
     wire        axis_busy;
     wire        axis_clk;
     wire [24:0] projection;
@@ -320,15 +342,16 @@ module astc_lane (
         .count             (moment_count),
         .sums              (moment_sums),
         .products          (moment_products),
-        .project_valid     (p2_valid[10]),
-        .project_partition (p2_partition[10]),
-        .project_texel     (p2_texel[10]),
+        .project_next      (p2_valid[9]),
+        .project_partition (p2_partition[9]),
+        .project_texel     (p2_late[10]),
         .busy              (axis_busy),
         .projection        (projection)
     );
 
-    // Pass 2: ten stages while gap 1 finishes the second partition's axis,
-    // then projection, extremes and the kept values
+    // Pass 2
+    // Projections wait ten stages for the second partition's axis, which gap 1
+    // writes at the end of its 22nd cycle.
     always @(posedge clk) begin
         if (reset) begin
             for (s = 1; s <= 13; s = s + 1)
@@ -371,9 +394,12 @@ module astc_lane (
         end
         for (s = 2; s <= 13; s = s + 1)
             p2_last[s] <= p2_last[s-1];
-        for (s = 2; s <= 10; s = s + 1)
+        for (s = 2; s <= 6; s = s + 1)
             p2_texel[s] <= p2_texel[s-1];
-        p2_channel[11] <= p2_texel[10][8*channel +: 8];
+        p2_late[8] <= product_texel;
+        p2_late[9] <= p2_late[8];
+        p2_late[10] <= p2_late[9];
+        p2_channel[11] <= p2_late[10][8*channel +: 8];
         p2_channel[12] <= p2_channel[11];
     end
 
@@ -442,7 +468,7 @@ module astc_lane (
         .kept_channel             (kept_channel)
     );
 
-    // Context of gap 2 and pass 3, taken at the last pass-2 texel
+    // Gap 2 and pass 3 context
     wire       context_load = pass_2_in && last_in;
     reg        hold_valid;
     reg [31:0] hold_word;
@@ -559,7 +585,7 @@ module astc_lane (
 
     clock_gate u_error_gate (
         .clk         (clk),
-        .enable      ((error_busy && hold_valid && !aborted) || context_load),
+        .enable      ((error_busy && hold_valid && !aborted) || (context_load && run_valid)),
         .test_enable (scan_en),
         .gated_clk   (error_clk)
     );
@@ -568,7 +594,7 @@ module astc_lane (
         .clk             (clk),
         .reset           (reset),
         .error_clk       (error_clk),
-        .clear           (context_load),
+        .clear           (context_load && run_valid),
         .valid           (pass_3_in),
         .index           (in_index),
         .texel           (in_texel),
@@ -590,7 +616,7 @@ module astc_lane (
         .aborted         (aborted)
     );
 
-    // Round end, ten cycles after the last pass-3 texel is registered
+    // Round end
     reg [9:0] finish;
 
     always @(posedge clk) begin

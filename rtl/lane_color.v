@@ -1,7 +1,7 @@
-// Color quantization of one channel: rank in the color range, encoded value and unquantized value, in three stages.
+// Color quantization of one channel to a color range: encoded and unquantized values.
 // The rank is (v * (L - 1) * 257 + 32768) >> 16, from the product v * (L - 1).
-// Ranks of trit and quint ranges map to encoded values as in the format's
-// ordering, and the unquantized value follows the format's bit patterns.
+// Ranks of trit and quint ranges map to encoded values in the format's order,
+// and the unquantized value follows the format's bit patterns.
 module lane_color (
     input  wire        clk,
     input  wire [15:0] product,
@@ -21,32 +21,40 @@ module lane_color (
         rank <= scaled[23:16];
     end
 
-    // Encoded value: ranks in the upper half count down from the top with
-    // the low bit set
-    wire       upper_next = {1'b0, rank} > ({1'b0, top} >> 1);
-    wire [6:0] folded = upper_next ? 7'(top - rank) : rank[6:0];
+    // Encoded value
+    // Ranks in the upper half count down from the top, with the low bit set.
+    reg       upper;
+    reg [6:0] folded;
+    reg [7:0] rank_2;
+
+    always @(posedge clk) begin
+        upper <= {1'b0, rank} > ({1'b0, top} >> 1);
+        folded <= ({1'b0, rank} > ({1'b0, top} >> 1)) ? 7'(top - rank) : rank[6:0];
+        rank_2 <= rank;
+    end
+
     wire [6:0] digit_3 = folded % 7'd3;
     wire [6:0] digit_5 = folded % 7'd5;
     wire [6:0] rest_3 = folded / 7'd3;
     wire [6:0] rest_5 = folded / 7'd5;
 
-    reg       upper;
+    reg       upper_3;
     reg [2:0] digit;
     reg [5:0] rest;
-    reg [7:0] rank_2;
+    reg [7:0] rank_3;
 
     always @(posedge clk) begin
-        upper <= upper_next;
+        upper_3 <= upper;
         digit <= trit ? digit_3[2:0] : digit_5[2:0];
         rest <= trit ? rest_3[5:0] : rest_5[5:0];
-        rank_2 <= rank;
+        rank_3 <= rank_2;
     end
 
-    wire [7:0] low = {1'b0, rest, upper};
+    wire [7:0] low = {1'b0, rest, upper_3};
     wire [7:0] mixed = (8'(digit) << bits) | low;
     wire       plain = !trit && !quint;
 
-    // Unquantized value, T = D * C + B, T ^= A, (A & 0x80) | (T >> 2)
+    // Unquantized value
     reg [7:0] factor;
     reg [8:0] pattern;
 
@@ -66,29 +74,29 @@ module lane_color (
         endcase
     end
 
-    wire [8:0] flip = {9{upper}};
+    wire [8:0] flip = {9{upper_3}};
     wire [8:0] product_term = 9'(digit * factor) + pattern;
     wire [8:0] mask_term = product_term ^ flip;
-    wire [7:0] from_digit = {upper, mask_term[8:2]};
+    wire [7:0] from_digit = {upper_3, mask_term[8:2]};
 
-    // Bit replication for ranges of bits only
+    // Bit replication
     reg [7:0] repeated;
 
     always @* begin
         case (bits)
-            4'd1: repeated = {8{rank_2[0]}};
-            4'd2: repeated = {4{rank_2[1:0]}};
-            4'd3: repeated = {rank_2[2:0], rank_2[2:0], rank_2[2:1]};
-            4'd4: repeated = {2{rank_2[3:0]}};
-            4'd5: repeated = {rank_2[4:0], rank_2[4:2]};
-            4'd6: repeated = {rank_2[5:0], rank_2[5:4]};
-            4'd7: repeated = {rank_2[6:0], rank_2[6]};
-            default: repeated = rank_2;
+            4'd1: repeated = {8{rank_3[0]}};
+            4'd2: repeated = {4{rank_3[1:0]}};
+            4'd3: repeated = {rank_3[2:0], rank_3[2:0], rank_3[2:1]};
+            4'd4: repeated = {2{rank_3[3:0]}};
+            4'd5: repeated = {rank_3[4:0], rank_3[4:2]};
+            4'd6: repeated = {rank_3[5:0], rank_3[5:4]};
+            4'd7: repeated = {rank_3[6:0], rank_3[6]};
+            default: repeated = rank_3;
         endcase
     end
 
     always @(posedge clk) begin
-        encoded <= plain ? rank_2 : mixed;
+        encoded <= plain ? rank_3 : mixed;
         unquantized <= plain ? repeated : from_digit;
     end
 

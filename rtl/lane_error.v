@@ -29,8 +29,7 @@ module lane_error (
     output reg           aborted
 );
 
-    // Infill step along one axis: (step * position * (grid - 1) + 32) >> 6,
-    // the grid cell and its 1/16 fraction, with step and grid as constants
+    // Infill position along one axis, the grid cell and its 1/16 fraction
     function automatic [6:0] grid_step(input [2:0] size, input [2:0] grid, input [2:0] position);
         reg [12:0] scaled;
         begin
@@ -52,10 +51,9 @@ module lane_error (
         end
     endfunction
 
-    // Weight unquantization before the final step: the 6-bit value, and the
-    // flag that adds one to values above 32, which the infill sums on its
-    // own. For trit and quint ranges the product D * C takes one of a few
-    // constants.
+    // Weight unquantization
+    // The result is the 6-bit value and a flag for values above 32, whose
+    // extra one the infill adds as a separate term.
     function automatic [6:0] unquantize_weight(input [4:0] value);
         reg [4:0] low;
         reg [2:0] digit;
@@ -150,8 +148,9 @@ module lane_error (
         step_t_2 <= grid_step(block_height, grid_height, y_1);
     end
 
-    // Stage 3: the four grid points and their factors. A zero fraction
-    // points its neighbours back at the cell, so every read stays in the grid.
+    // Stage 3: grid points and factors
+    // A zero fraction points the neighbours back at the cell, so that every
+    // read stays inside the grid.
     wire [3:0] fraction_s = step_s_2[3:0];
     wire [3:0] fraction_t = step_t_2[3:0];
     wire [5:0] base = {3'd0, step_s_2[6:4]} + step_t_2[6:4] * grid_width;
@@ -196,7 +195,7 @@ module lane_error (
         factor_3[3] <= factor_11;
     end
 
-    // Stage 4: read and unquantize the weights, planes interleaved with dual plane
+    // Stage 4: weights
     reg        valid_4;
     reg [31:0] texel_4;
     reg        partition_4;
@@ -206,8 +205,8 @@ module lane_error (
     reg  [9:0] pair_read [0:3];
     reg  [4:0] plane_read [0:1][0:3];
 
-    // Weights are read in pairs of slots: with dual plane a pair holds both
-    // planes of one grid point, and otherwise two neighbouring points
+    // Weights are read in pairs of slots. With dual plane a pair holds both
+    // planes of one grid point, and otherwise two neighbouring points.
     genvar w;
     generate
         for (w = 0; w < 32; w = w + 1) begin : g_weight_pair
@@ -240,7 +239,7 @@ module lane_error (
         end
     end
 
-    // Stage 5: infill, (sum of weight * factor + 8) >> 4 for each plane
+    // Stage 5: infill
     reg        valid_5;
     reg [31:0] texel_5;
     reg [6:0]  plane_weight_5 [0:1];
@@ -251,7 +250,7 @@ module lane_error (
     integer plane;
     integer c;
 
-    // Channels on the second plane, steady through the round
+    // Second-plane channels
     always @(posedge clk) begin
         second_plane <= dual ? (4'b0001 << channel) : 4'b0000;
     end
@@ -282,7 +281,7 @@ module lane_error (
         end
     end
 
-    // Stage 6: interpolation, 64 * C0 + (C1 - C0) * w
+    // Stage 6: interpolation
     reg               valid_6;
     reg        [31:0] texel_6;
     reg        [13:0] blend_6 [0:3];
@@ -311,7 +310,7 @@ module lane_error (
             blend_6[c] <= blend[c];
     end
 
-    // Stage 7: decoded value (257 * P + 32) >> 14 and the distance to the texel
+    // Stage 7: decoded value and distance
     reg        valid_7;
     reg [7:0]  distance_7 [0:3];
     reg [7:0]  distance [0:3];
@@ -384,7 +383,8 @@ module lane_error (
 
     assign busy = valid || valid_1 || valid_2 || valid_3 || valid_4 || valid_5 || valid_6 || valid_7 || valid_8 || valid_9;
 
-    // Error loop: accumulate, add and compare in one cycle
+    // Error loop
+    // The sum, its add and the compare with the best error close in one cycle.
     wire [23:0] total_next = total + {6'd0, error_9};
     wire [24:0] margin = {1'b0, total} + {7'd0, error_9} - {1'b0, bound};
 

@@ -1,9 +1,7 @@
 // Pass 2: projection extremes per partition with their quantized colors, and the kept values.
-// The first texel of a partition sets both extremes. Later texels replace an
-// extreme only on a strict compare, so the lowest texel index wins ties. The
-// second plane's channel has its own extremes over the whole tile. Every
-// register group is written through its own clock gate instead of a load
-// multiplexer.
+// The first texel of a partition sets both extremes, and later texels replace
+// one only on a strict compare, so the lowest texel index wins ties. The
+// second plane's channel has its own extremes over the whole tile.
 module lane_extremes (
     input  wire          clk,
     input  wire          reset,
@@ -56,7 +54,7 @@ module lane_extremes (
             seen[partition] <= 1'b1;
     end
 
-    // Extremes of each partition
+    // Partition extremes
     genvar p;
     generate
         for (p = 0; p < 2; p = p + 1) begin : g_partition
@@ -111,7 +109,7 @@ module lane_extremes (
     assign low_unquantized = {low_color[1], low_color[0]};
     assign high_unquantized = {high_color[1], high_color[0]};
 
-    // Extremes of the second plane's channel
+    // Second-plane channel extremes
     wire channel_low_clk;
     wire channel_high_clk;
 
@@ -141,8 +139,7 @@ module lane_extremes (
         channel_high_unquantized <= unquantized[8*channel +: 8];
     end
 
-    // Kept projections and second-plane channel values for gap 2, one clock
-    // gate for each texel
+    // Kept values, one clock gate per texel
     genvar t;
     generate
         for (t = 0; t < 36; t = t + 1) begin : g_kept

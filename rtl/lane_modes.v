@@ -1,7 +1,7 @@
 // Round parameters decoded from the descriptor and the footprint: sizes, ranges and validity.
 // The descriptor is decoded as the format's decoder would read the block,
 // so a descriptor that no block mode, weight count or color range allows is
-// not valid. Three register stages, ready three cycles after the inputs change.
+// not valid. Five register stages, ready five cycles after the inputs change.
 module lane_modes (
     input  wire        clk,
     input  wire [31:0] word,
@@ -152,8 +152,10 @@ module lane_modes (
         active <= (cem_rgba ? 4'b1111 : 4'b0111) & ~(dual ? (4'b0001 << channel) : 4'b0000);
     end
 
-    // Stage 2: weight bits
-    reg [8:0] weight_size_3;
+    // Stage 2: the three terms of the weight bits
+    reg [8:0] bit_term_3;
+    reg [7:0] trit_term_3;
+    reg [7:0] quint_term_3;
     reg [6:0] weights_3;
     reg [5:0] weight_shape_3;
     reg       shape_valid_3;
@@ -161,7 +163,9 @@ module lane_modes (
     reg [5:0] config_size_3;
 
     always @(posedge clk) begin
-        weight_size_3 <= sequence_size(weights_2, weight_shape_2);
+        bit_term_3 <= 9'({2'd0, weights_2} * {5'd0, weight_shape_2[5:2]});
+        trit_term_3 <= weight_shape_2[1] ? 8'(({3'd0, weights_2} * 10'd8 + 10'd4) / 10'd5) : 8'd0;
+        quint_term_3 <= weight_shape_2[0] ? 8'(({3'd0, weights_2} * 10'd7 + 10'd2) / 10'd3) : 8'd0;
         weights_3 <= weights_2;
         weight_shape_3 <= weight_shape_2;
         shape_valid_3 <= shape_valid_2;
@@ -169,41 +173,68 @@ module lane_modes (
         config_size_3 <= config_size_2;
     end
 
-    // Stage 3: the highest color range whose values fit in the bits left.
+    // Stage 3: weight bits and the bits left for the colors
+    reg [8:0] weight_size_4;
+    reg [8:0] free_4;
+    reg [6:0] weights_4;
+    reg [5:0] weight_shape_4;
+    reg       shape_valid_4;
+    reg [4:0] color_values_4;
+
+    wire [8:0] weight_size_next = bit_term_3 + {1'b0, trit_term_3} + {1'b0, quint_term_3};
+
+    always @(posedge clk) begin
+        weight_size_4 <= weight_size_next;
+        free_4 <= 9'd128 - {3'd0, config_size_3} - weight_size_next;
+        weights_4 <= weights_3;
+        weight_shape_4 <= weight_shape_3;
+        shape_valid_4 <= shape_valid_3;
+        color_values_4 <= color_values_3;
+    end
+
+    // Stage 4: the highest color range whose values fit in the bits left.
     // The sizes are constants for each of the four value counts.
-    wire [8:0] free_3 = 9'd128 - {3'd0, config_size_3} - weight_size_3;
-    reg  [4:0] range_2;
+    reg  [4:0] range_next;
+    reg  [4:0] range_5;
+    reg        valid_5;
+    reg  [5:0] weight_shape_5;
     integer r;
 
     always @* begin
-        range_2 = 5'd0;
+        range_next = 5'd0;
         for (r = 1; r <= 20; r = r + 1) begin
-            case (color_values_3)
-                5'd6: if (sequence_size(7'd6, color_shape(5'(r))) <= free_3) range_2 = 5'(r);
-                5'd8: if (sequence_size(7'd8, color_shape(5'(r))) <= free_3) range_2 = 5'(r);
-                5'd12: if (sequence_size(7'd12, color_shape(5'(r))) <= free_3) range_2 = 5'(r);
-                default: if (sequence_size(7'd16, color_shape(5'(r))) <= free_3) range_2 = 5'(r);
+            case (color_values_4)
+                5'd6: if (sequence_size(7'd6, color_shape(5'(r))) <= free_4) range_next = 5'(r);
+                5'd8: if (sequence_size(7'd8, color_shape(5'(r))) <= free_4) range_next = 5'(r);
+                5'd12: if (sequence_size(7'd12, color_shape(5'(r))) <= free_4) range_next = 5'(r);
+                default: if (sequence_size(7'd16, color_shape(5'(r))) <= free_4) range_next = 5'(r);
             endcase
         end
     end
 
-    wire [5:0] color_shape_2 = color_shape(range_2);
+    always @(posedge clk) begin
+        range_5 <= range_next;
+        valid_5 <= shape_valid_4
+                   && weights_4 <= 7'd64
+                   && weight_size_4 >= 9'd24
+                   && weight_size_4 <= 9'd96;
+        weight_shape_5 <= weight_shape_4;
+    end
+
+    // Stage 5: the ranges' levels and shapes
+    wire [5:0] color_shape_5 = color_shape(range_5);
 
     always @(posedge clk) begin
-        valid <= shape_valid_3
-                 && weights_3 <= 7'd64
-                 && weight_size_3 >= 9'd24
-                 && weight_size_3 <= 9'd96
-                 && range_2 >= 5'd4;
-        color_range <= range_2;
-        color_top <= 8'(top_level(color_shape_2));
-        color_bits <= color_shape_2[5:2];
-        color_trit <= color_shape_2[1];
-        color_quint <= color_shape_2[0];
-        weight_top <= 5'(top_level(weight_shape_3));
-        weight_bits <= 3'(weight_shape_3[5:2]);
-        weight_trit <= weight_shape_3[1];
-        weight_quint <= weight_shape_3[0];
+        valid <= valid_5 && range_5 >= 5'd4;
+        color_range <= range_5;
+        color_top <= 8'(top_level(color_shape_5));
+        color_bits <= color_shape_5[5:2];
+        color_trit <= color_shape_5[1];
+        color_quint <= color_shape_5[0];
+        weight_top <= 5'(top_level(weight_shape_5));
+        weight_bits <= 3'(weight_shape_5[5:2]);
+        weight_trit <= weight_shape_5[1];
+        weight_quint <= weight_shape_5[0];
     end
 
 endmodule

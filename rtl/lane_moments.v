@@ -16,8 +16,7 @@ module lane_moments (
     wire [13:0] sum_acc [0:1][0:3];
     wire [21:0] product_acc [0:1][0:9];
 
-    // One adder per value, reading the texel's own partition. The round
-    // start clears both partitions beforehand.
+    // One adder per value, on the texel's own partition
     wire [5:0]  count_next = count_acc[partition] + 6'd1;
     wire [13:0] sum_next [0:3];
     wire [21:0] product_next [0:9];
@@ -39,7 +38,7 @@ module lane_moments (
 
     assign count = {count_acc[1], count_acc[0]};
 
-    // Each partition's registers load on its own texels
+    // Partition registers, cleared at the round start
     genvar p;
     generate
         for (p = 0; p < 2; p = p + 1) begin : g_partition

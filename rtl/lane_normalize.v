@@ -1,11 +1,11 @@
-// Vector normalization to signed 16 bits, rounded half up
+// Vector normalization to signed 16 bits, rounded half up, in Booth window form
 module lane_normalize (
     input  wire [131:0] value,
     input  wire [31:0]  magnitude,
-    output reg  [63:0]  result
+    output reg  [67:0]  result
 );
 
-    // bitlen of the largest magnitude, from the OR of all four
+    // Bit length of the largest magnitude
     reg [5:0] length;
     integer bit_index;
 
@@ -17,8 +17,9 @@ module lane_normalize (
         end
     end
 
-    // A value is shifted to twice its result, so that one increment and one
-    // right shift give the half-up rounding for every shift direction.
+    // Each value is shifted to twice its result, y. The result rounded half
+    // up is then y[16:1] + y[0], which is what the dot units read from the
+    // Booth window y, so no increment is needed here.
     wire       shift_right = length > 6'd14;
     wire [5:0] right_amount = length - 6'd15;
     wire [5:0] left_amount = 6'd15 - length;
@@ -30,10 +31,9 @@ module lane_normalize (
             wire [32:0] shifted_right = $signed(component) >>> right_amount;
             wire [32:0] shifted_left = component << left_amount;
             wire [16:0] doubled = shift_right ? shifted_right[16:0] : shifted_left[16:0];
-            wire [16:0] rounded = doubled + 17'd1;
 
             always @* begin
-                result[16*c +: 16] = (length == 6'd0) ? 16'd0 : rounded[16:1];
+                result[17*c +: 17] = (length == 6'd0) ? 17'd0 : doubled;
             end
         end
     endgenerate

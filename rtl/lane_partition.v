@@ -1,6 +1,4 @@
-// Two-partition selection function: the seed hash once per round, then one texel a cycle.
-// The hash of the round's seed takes three cycles after the round starts,
-// and a texel's partition is ready one cycle after its coordinates.
+// Two-partition selection: the seed hash once per round, then one texel a cycle
 module lane_partition (
     input  wire       clk,
     input  wire       round_start,
@@ -14,8 +12,9 @@ module lane_partition (
 
     localparam [31:0] HASH_FACTOR = 32'hEEDE0891;
 
-    // Hash stage A: the seed with partition count 2 times the combined
-    // multiplier of the first shifts, in two halves
+    // Hash stage A
+    // The first shifts and adds of the hash are one constant multiplication,
+    // taken here in two halves of the seed.
     wire [10:0] hash_input = {1'b1, seed};
     reg  [31:0] product_low;
     reg  [31:0] product_high;
@@ -39,7 +38,7 @@ module lane_partition (
         seed_b <= seed_a;
     end
 
-    // Hash stage C: the remaining steps and the four seeds that x and y use
+    // Hash stage C: the remaining steps
     wire [31:0] step_1 = hash_b + (hash_b << 16);
     wire [31:0] step_2 = step_1 ^ (step_1 >> 7);
     wire [31:0] step_3 = step_2 ^ (step_2 >> 3);
@@ -49,28 +48,30 @@ module lane_partition (
     wire [2:0] shift_1 = (seed_b[0] && seed_b[1]) ? 3'd4 : 3'd5;
     wire [2:0] shift_2 = (!seed_b[0] && seed_b[1]) ? 3'd4 : 3'd5;
 
-    wire [7:0] square_1 = random[3:0] * random[3:0];
-    wire [7:0] square_2 = random[7:4] * random[7:4];
-    wire [7:0] square_3 = random[11:8] * random[11:8];
-    wire [7:0] square_4 = random[15:12] * random[15:12];
-
-    reg [3:0] factor_1;
-    reg [3:0] factor_2;
-    reg [3:0] factor_3;
-    reg [3:0] factor_4;
-    reg [5:0] offset_a;
-    reg [5:0] offset_b;
+    reg [15:0] nibbles;
+    reg [2:0]  first_shift;
+    reg [2:0]  second_shift;
+    reg [5:0]  offset_a;
+    reg [5:0]  offset_b;
 
     always @(posedge clk) begin
-        factor_1 <= 4'(square_1 >> shift_1);
-        factor_2 <= 4'(square_2 >> shift_2);
-        factor_3 <= 4'(square_3 >> shift_1);
-        factor_4 <= 4'(square_4 >> shift_2);
+        nibbles <= random[15:0];
+        first_shift <= shift_1;
+        second_shift <= shift_2;
         offset_a <= random[19:14];
         offset_b <= random[15:10];
     end
 
-    // Per texel, partitions c and d are zero with two partitions
+    // Per texel
+    // With two partitions the scores c and d are zero.
+    wire [7:0] square_1 = nibbles[3:0] * nibbles[3:0];
+    wire [7:0] square_2 = nibbles[7:4] * nibbles[7:4];
+    wire [7:0] square_3 = nibbles[11:8] * nibbles[11:8];
+    wire [7:0] square_4 = nibbles[15:12] * nibbles[15:12];
+    wire [3:0] factor_1 = 4'(square_1 >> first_shift);
+    wire [3:0] factor_2 = 4'(square_2 >> second_shift);
+    wire [3:0] factor_3 = 4'(square_3 >> first_shift);
+    wire [3:0] factor_4 = 4'(square_4 >> second_shift);
     wire [3:0] x = small_block ? {texel_x, 1'b0} : {1'b0, texel_x};
     wire [3:0] y = small_block ? {texel_y, 1'b0} : {1'b0, texel_y};
     wire [5:0] score_a = 6'(factor_1 * x) + 6'(factor_2 * y) + offset_a;

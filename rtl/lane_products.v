@@ -1,5 +1,4 @@
-// Channel products of one texel a cycle: the ten moments of pass 1, or in
-// pass 2 the four channels times the color levels less one
+// Channel products of one texel a cycle, for the moments or the color quantization
 module lane_products (
     input  wire         clk,
     input  wire         quantize,
@@ -14,8 +13,8 @@ module lane_products (
     wire [7:0] x3 = texel[31:24];
 
     // Products in moment order (0,0) (0,1) (0,2) (0,3) (1,1) (1,2) (1,3) (2,2) (2,3) (3,3).
-    // In pass 2 the general multipliers of (0,1) (0,2) (0,3) (1,2) take
-    // channels 0 to 3 against the levels.
+    // For the quantization the multipliers of (0,1) (0,2) (0,3) (1,2) take
+    // channels 0 to 3 against the levels less one.
     wire [7:0] left_1 = x0;
     wire [7:0] left_2 = quantize ? x1 : x0;
     wire [7:0] left_3 = quantize ? x2 : x0;
@@ -25,17 +24,33 @@ module lane_products (
     wire [7:0] right_3 = quantize ? levels_less_one : x3;
     wire [7:0] right_5 = quantize ? levels_less_one : x2;
 
+    // Squares from their 36 distinct partial products
+    function automatic [15:0] square(input [7:0] x);
+        integer i;
+        integer j;
+        reg [15:0] total;
+        begin
+            total = 16'd0;
+            for (i = 0; i < 8; i = i + 1) begin
+                total = total + ({15'd0, x[i]} << (2 * i));
+                for (j = i + 1; j < 8; j = j + 1)
+                    total = total + ({15'd0, x[i] & x[j]} << (i + j + 1));
+            end
+            square = total;
+        end
+    endfunction
+
     always @(posedge clk) begin
-        products[15:0] <= x0 * x0;
+        products[15:0] <= square(x0);
         products[31:16] <= left_1 * right_1;
         products[47:32] <= left_2 * right_2;
         products[63:48] <= left_3 * right_3;
-        products[79:64] <= x1 * x1;
+        products[79:64] <= square(x1);
         products[95:80] <= left_5 * right_5;
         products[111:96] <= x1 * x3;
-        products[127:112] <= x2 * x2;
+        products[127:112] <= square(x2);
         products[143:128] <= x2 * x3;
-        products[159:144] <= x3 * x3;
+        products[159:144] <= square(x3);
     end
 
 endmodule

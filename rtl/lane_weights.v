@@ -1,9 +1,8 @@
 // Gap 2: endpoints, swap, and the encoded weight of every grid point.
-// One cycle after the last pass-2 texel the endpoints are assembled and the
-// swap decided. Grid points then go through a seven-stage rank pipeline in
-// grid order, one a cycle for each plane, and their encoded weights are
-// written in the format's order. Grid point g is written before pass 3
-// reads it, because a texel never needs a grid point above its own index.
+// The cycle after the extremes are final, the swap is decided and the grid
+// points start through a seven-stage rank pipeline, one a cycle for each
+// plane. Grid point g is written before pass 3 reads it, because no texel
+// needs a grid point above its own index.
 module lane_weights (
     input  wire          clk,
     input  wire          reset,
@@ -91,6 +90,9 @@ module lane_weights (
     endfunction
 
     // Endpoints and swap
+    // The endpoint bytes are chosen by a mux per byte rather than by a
+    // variable part-select write, which Yosys reads differently from
+    // simulators when the target is an array element.
     reg  [31:0] code_0 [0:1];
     reg  [31:0] code_1 [0:1];
     reg  [31:0] color_0 [0:1];
@@ -99,37 +101,44 @@ module lane_weights (
     reg  [9:0]  total_1 [0:1];
     reg  [25:0] span_next [0:1];
     reg  [4:0]  shift_next [0:1];
+    reg  [31:0] low_code_bytes;
+    reg  [31:0] high_code_bytes;
+    reg  [31:0] low_color_bytes;
+    reg  [31:0] high_color_bytes;
+    reg         empty_partition;
     integer p;
     integer c;
     integer k;
 
     always @* begin
         for (p = 0; p < 2; p = p + 1) begin
-            code_0[p] = low_encoded[32*p +: 32];
-            code_1[p] = high_encoded[32*p +: 32];
-            color_0[p] = low_unquantized[32*p +: 32];
-            color_1[p] = high_unquantized[32*p +: 32];
-            if (dual) begin
-                code_0[p][8*channel +: 8] = channel_low_encoded;
-                code_1[p][8*channel +: 8] = channel_high_encoded;
-                color_0[p][8*channel +: 8] = channel_low_unquantized;
-                color_1[p][8*channel +: 8] = channel_high_unquantized;
+            for (c = 0; c < 4; c = c + 1) begin
+                if (dual && channel == 2'(c)) begin
+                    low_code_bytes[8*c +: 8] = channel_low_encoded;
+                    high_code_bytes[8*c +: 8] = channel_high_encoded;
+                    low_color_bytes[8*c +: 8] = channel_low_unquantized;
+                    high_color_bytes[8*c +: 8] = channel_high_unquantized;
+                end else begin
+                    low_code_bytes[8*c +: 8] = low_encoded[32*p + 8*c +: 8];
+                    high_code_bytes[8*c +: 8] = high_encoded[32*p + 8*c +: 8];
+                    low_color_bytes[8*c +: 8] = low_unquantized[32*p + 8*c +: 8];
+                    high_color_bytes[8*c +: 8] = high_unquantized[32*p + 8*c +: 8];
+                end
             end
             if (!cem_rgba) begin
-                code_0[p][31:24] = 8'd0;
-                code_1[p][31:24] = 8'd0;
+                low_code_bytes[31:24] = 8'd0;
+                high_code_bytes[31:24] = 8'd0;
             end
-            if (!seen[p] || (p == 1 && !two_partitions)) begin
-                code_0[p] = 32'd0;
-                code_1[p] = 32'd0;
-                color_0[p] = 32'd0;
-                color_1[p] = 32'd0;
-            end
+            empty_partition = !seen[p] || (p == 1 && !two_partitions);
+            code_0[p] = empty_partition ? 32'd0 : low_code_bytes;
+            code_1[p] = empty_partition ? 32'd0 : high_code_bytes;
+            color_0[p] = empty_partition ? 32'd0 : low_color_bytes;
+            color_1[p] = empty_partition ? 32'd0 : high_color_bytes;
             total_0[p] = {2'd0, color_0[p][7:0]} + {2'd0, color_0[p][15:8]} + {2'd0, color_0[p][23:16]};
             total_1[p] = {2'd0, color_1[p][7:0]} + {2'd0, color_1[p][15:8]} + {2'd0, color_1[p][23:16]};
             if (!cem_rgba) begin
-                color_0[p][31:24] = 8'd255;
-                color_1[p][31:24] = 8'd255;
+                color_0[p] = {8'd255, color_0[p][23:0]};
+                color_1[p] = {8'd255, color_1[p][23:0]};
             end
             span_next[p] = 26'($signed(highest[25*p +: 25]) - $signed(lowest[25*p +: 25]));
             shift_next[p] = 5'd0;
@@ -161,8 +170,9 @@ module lane_weights (
         channel_span <= channel_high - channel_low;
     end
 
-    // Endpoints in their final order, straight from the pass-2 registers,
-    // which hold until the next round's pass 2
+    // Endpoints in their final order
+    // They come straight from the pass-2 registers, which hold until the
+    // next round's pass 2.
     always @* begin
         for (p = 0; p < 2; p = p + 1) begin
             for (c = 0; c < 4; c = c + 1) begin
@@ -177,7 +187,7 @@ module lane_weights (
         end
     end
 
-    // Divisors: span8 = span >> shift, then 2 * span8 and its triple
+    // Divisors
     reg [7:0]  span8 [0:1];
     reg [8:0]  divisor [0:1];
     reg [10:0] divisor_3 [0:1];
@@ -216,7 +226,7 @@ module lane_weights (
         end
     end
 
-    // R1: the grid point's texel and its kept values
+    // R1: texel and kept values
     wire [2:0] texel_x = grid_texel(block_width, grid_width, point_x);
     wire [2:0] texel_y = grid_texel(block_height, grid_height, point_y);
     wire [5:0] texel = texel_y * block_width + {3'd0, texel_x};
@@ -252,7 +262,7 @@ module lane_weights (
         partition_1 <= partitions[texel];
     end
 
-    // R2: distances from the low end of the range, or the high end when swapped
+    // R2: distances
     reg        valid_2;
     reg [5:0]  point_2;
     reg        partition_2;
@@ -277,7 +287,7 @@ module lane_weights (
         channel_distance_2 <= swapped[0] ? channel_high - channel_1 : channel_1 - channel_low;
     end
 
-    // R3: numerators 2 (W - 1) d + span8
+    // R3: numerators
     reg        valid_3;
     reg [5:0]  point_3;
     reg        partition_3;
@@ -298,7 +308,7 @@ module lane_weights (
         channel_numerator_3 <= 14'({weight_top, 1'b0} * channel_distance_2) + {6'd0, channel_span};
     end
 
-    // R4 to R6: quotient by 2 * span8, two bits, two bits, then one
+    // R4 and R5: quotient, two bits a stage
     reg        valid_4;
     reg        valid_5;
     reg        valid_6;
@@ -368,28 +378,31 @@ module lane_weights (
 
     assign busy = points_active || valid_1 || valid_2 || valid_3 || valid_4 || valid_5 || valid_6;
 
-    // R6: last quotient bit. Both possible ranks are encoded alongside the
-    // compare, which then picks one, to keep the encoding off the write stage.
-    wire [4:0] rank_low = (span8[partition_5] == 8'd0) ? 5'd0 : quotient_5;
-    wire [4:0] rank_high = (span8[partition_5] == 8'd0) ? 5'd0 : quotient_5 | 5'd1;
-    wire       rank_up = remainder_5 >= {5'd0, divisor[partition_5]};
-    wire [4:0] channel_rank_low = (channel_span == 8'd0) ? 5'd0 : channel_quotient_5;
-    wire [4:0] channel_rank_high = (channel_span == 8'd0) ? 5'd0 : channel_quotient_5 | 5'd1;
-    wire       channel_rank_up = channel_remainder_5 >= {5'd0, channel_span, 1'b0};
-
-    reg [4:0] code_6;
-    reg [4:0] channel_code_6;
+    // R6: last quotient bit
+    // Both possible ranks are encoded alongside the compare, and R7 picks one.
+    reg [4:0] code_low_6;
+    reg [4:0] code_high_6;
+    reg       rank_up_6;
+    reg [4:0] channel_code_low_6;
+    reg [4:0] channel_code_high_6;
+    reg       channel_rank_up_6;
     reg [5:0] slot_6;
 
     always @(posedge weight_clk) begin
-        code_6 <= rank_up ? encode_weight(rank_high) : encode_weight(rank_low);
-        channel_code_6 <= channel_rank_up ? encode_weight(channel_rank_high) : encode_weight(channel_rank_low);
+        code_low_6 <= encode_weight((span8[partition_5] == 8'd0) ? 5'd0 : quotient_5);
+        code_high_6 <= encode_weight((span8[partition_5] == 8'd0) ? 5'd0 : quotient_5 | 5'd1);
+        rank_up_6 <= remainder_5 >= {5'd0, divisor[partition_5]};
+        channel_code_low_6 <= encode_weight((channel_span == 8'd0) ? 5'd0 : channel_quotient_5);
+        channel_code_high_6 <= encode_weight((channel_span == 8'd0) ? 5'd0 : channel_quotient_5 | 5'd1);
+        channel_rank_up_6 <= channel_remainder_5 >= {5'd0, channel_span, 1'b0};
         slot_6 <= dual ? {point_5[4:0], 1'b0} : point_5;
     end
 
-    // R7: write. Even slots always take plane 1, odd slots take plane 2 with
-    // dual plane, and every slot is cleared at the start, so those past the
-    // grid read zero.
+    // R7: write
+    // Odd slots take plane 2 with dual plane. Every slot is cleared at the
+    // start, so those past the grid read zero.
+    wire [4:0] code_6 = rank_up_6 ? code_high_6 : code_low_6;
+    wire [4:0] channel_code_6 = channel_rank_up_6 ? channel_code_high_6 : channel_code_low_6;
     wire [4:0] plane_1_code = start ? 5'd0 : code_6;
     wire [4:0] odd_code = start ? 5'd0 : dual ? channel_code_6 : code_6;
     wire [5:0] pair_slot = slot_6 | 6'd1;

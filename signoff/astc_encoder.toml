@@ -22,11 +22,10 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The lane's LEF, GDS and Liberty come from its own routed run, which does
+# not exist yet, so the top is judged with the lane's RTL ports only.
 [[macro]]
 name = "astc_lane"
-lef = "build/flow/results/asap7/astc_lane/base/astc_lane.lef"
-gds = "build/flow/results/asap7/astc_lane/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/astc_lane/base/astc_lane_slow.lib", fast = "build/flow/results/asap7/astc_lane/base/astc_lane_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

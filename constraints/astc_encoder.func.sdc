@@ -1,0 +1,57 @@
+# astc_encoder functional mode, in ps and fF
+
+# clk
+create_clock -name clk -period 889 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they get twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# scan_en is held low in sign-off. The flow leaves it free so that the
+# shift paths, which the functional clock also times, get hold repair.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Free, scan_en would have to reach every scan enable within one
+    # functional cycle. It only changes between shift and capture, under the
+    # 10 ns shift clock, so the flow allows it eleven cycles (9.8 ns) and
+    # keeps its hold check on the launching edge.
+    set_multicycle_path -setup 11 -from [get_ports scan_en]
+    set_multicycle_path -hold 10 -from [get_ports scan_en]
+}
+
+# port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Resolve port, driven and sampled through the back end's own logic
+set rsv_inputs [get_ports {rsv_valid rsv_kind[*] rsv_data[*]}]
+set_input_delay {*}$outside -max 578 $rsv_inputs
+set_input_delay {*}$outside -min 0 $rsv_inputs
+set_output_delay {*}$outside -max 578 [get_ports rsv_ready]
+set_output_delay {*}$outside -min 0 [get_ports rsv_ready]
+
+# Block port
+set_input_delay {*}$outside -max 400 [get_ports blk_ready]
+set_input_delay {*}$outside -min 0 [get_ports blk_ready]
+set blk_outputs [get_ports {blk_valid blk_last blk_data[*]}]
+set_output_delay {*}$outside -max 400 $blk_outputs
+set_output_delay {*}$outside -min 0 $blk_outputs
+
+# reset and scan
+set test_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 400 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

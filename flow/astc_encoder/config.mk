@@ -1,0 +1,67 @@
+# astc_encoder, the top, with the lanes as hard macros and five SRAM macros
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export PLATFORM = asap7
+export DESIGN_NAME = astc_encoder
+export DESIGN_NICKNAME = astc_encoder
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.v)
+export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+export SDC_FILE = $(PROJECT_DIR)/constraints/astc_encoder.func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SCAN_ENABLE_FREE = 1
+
+# Macros: the kit's SRAMs, and the lane's abstract from its own run. The
+# lane is a black box of its RTL in synthesis, so the netlist can be built
+# before the lane's views exist, and its Liberty is read only by OpenROAD.
+LANE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/astc_lane/$(FLOW_VARIANT)
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SYNTH_BLACKBOXES = astc_lane
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(wildcard $(LANE_RESULTS)/astc_lane.lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_RESULTS)/astc_lane_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_RESULTS)/astc_lane_fast.lib)
+export ASAP7_USE_VT = LVT RVT SLVT
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+# synthesis
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_canonicalize.tcl
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# The probe's partition table is a constant of 128 x 36 bits, which Yosys
+# infers as a ROM before it maps it to gates.
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_outline.tcl
+export LANE_CHANNEL = 4
+export SPINE_HEIGHT = 92
+export TOP_CORE_MARGIN = 2
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/top_pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
+
+# clock tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10

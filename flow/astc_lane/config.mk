@@ -1,0 +1,49 @@
+# astc_lane, hardened and placed N times in astc_encoder
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export PLATFORM = asap7
+export DESIGN_NAME = astc_lane
+export DESIGN_NICKNAME = astc_lane
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/astc_lane.v $(PROJECT_DIR)/rtl/lane_*.v $(PROJECT_DIR)/rtl/clock_gate.v)
+export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+export SDC_FILE = $(PROJECT_DIR)/constraints/astc_lane.func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export SCAN_ENABLE_FREE = 1
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export ASAP7_USE_VT = LVT RVT SLVT
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+# synthesis
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_canonicalize.tcl
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/lane_outline.tcl
+export LANE_UTILIZATION = 58
+export LANE_CORE_MARGIN = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/lane_pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PDN_TCL = $(FLOW_DIR)/scripts/lane_pdn.tcl
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
+
+# clock tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 15

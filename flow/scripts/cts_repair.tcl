@@ -1,0 +1,9 @@
+# Timing repair after the tree. Port budgets count from the tree's mean
+# arrival, so the constraints are read again once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
