@@ -8,7 +8,9 @@ valid/ready ports. Its behavior at the ports is in :doc:`interface`.
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff``:
+The macro is handed over with the views below. They come from the routed
+databases of both levels, which do not exist yet, so this table states what
+the hand-off will contain rather than what has been built.
 
 ==========================  ===============================================
 view                        contents
