@@ -30,8 +30,9 @@ Three causes were read from the paths.
    paths get hold repair, and the flow then times it at the functional
    period from the west edge into every lane's 7,000 scan enables. In
    sign-off, ``scan_en`` is held at 0 in ``func`` and timed at 10 ns in
-   ``shift``. The flow needs a setup-only false path from ``scan_en`` in its
-   own copy of the constraints, with hold left on.
+   ``shift``. The functional constraints now give ``scan_en`` eleven cycles
+   (9.8 ns) in the flow only, with its hold check kept, which matches the
+   shift clock it changes under.
 2. Every path into a lane ends at a required time near -500 ps, because the
    lane's Liberty view, written from the lane before its clock tree, gives
    the macro a clock tree delay of -1,324 ps. The top must be timed against
