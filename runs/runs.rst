@@ -53,6 +53,24 @@ WNS and TNS are setup figures in ps.
      - not run
      - not run
      - 269,000 die
+   * - :doc:`r04_lane_clock_tree`
+     - astc_lane
+     - clock tree
+     - -23.9 (placed), +0.02 (tree)
+     - -535 (placed)
+     - +15 (tree)
+     - not run
+     - not run
+     - 59,912 cells in 14,095 core
+   * - :doc:`r05_top_place_tree_views`
+     - astc_encoder
+     - detailed placement
+     - -171
+     - -5,977
+     - not run
+     - not run
+     - not run
+     - 260,200 die
 
 .. toctree::
    :hidden:
@@ -60,3 +78,5 @@ WNS and TNS are setup figures in ps.
    r01_first_synthesis
    r02_lane_place
    r03_top_place
+   r04_lane_clock_tree
+   r05_top_place_tree_views
