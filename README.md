@@ -20,23 +20,29 @@ clocking, the [interface](doc/interface.rst), the bit-exact
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and both
-testbenches are complete and pass. Both levels are placed at 889 ps, and
-neither meets timing at placement yet. Routing, the clock trees and the
+testbenches are complete and pass. Both levels are placed at 889 ps. The
+lane is within the placement goal and has a clock tree, and the top misses
+it by 171 ps. Routing, the clock trees and the
 sign-off runs of both levels have not been run.
 
-| target | specification | measured | run | commit |
-|---|---|---|---|---|
-| clock, SS, 5% OCV | 889 ps | lane placed WNS -112.5 ps | r02 | see r02 |
-| clock, top | 889 ps | top placed WNS -2,036 ps (lane views from placement) | r03 | see r03 |
-| 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` | this commit |
-| 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` | this commit |
-| lane count | 12 to 16 | 12 | r01 | see r01 |
-| cells | about 327,000 placed | 778,905 synthesized (lane 62,913, top 23,949) | r01 | see r01 |
-| lane outline | 2:3 at 58% | 148.5 x 98.3 um core, 62% after placement | r02 | see r02 |
-| channels | at most 12 um | 4 um with hard blockages | r03 | see r03 |
-| SLVT share | at most 25% per level | lane 15.2%, top 14.1% | r02, r03 | see runs |
-| static IR drop | 0.5% lane, 2.5% top | not run | | |
-| DRC, LVS, sign-off | SIGNOFF PASS per level | not run | | |
+| target | specification | measured | run |
+|---|---|---|---|
+| clock, lane, SS, 5% OCV | 889 ps, WNS no worse than -45 ps at placement | -23.9 ps placed, +0.02 ps after its clock tree | r04 |
+| clock, top | 889 ps, WNS no worse than -45 ps at placement | -171 ps placed | r05 |
+| hold, lane | 0 ps | +15 ps after the tree (flow estimate) | r04 |
+| 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
+| 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
+| lane count | 12 to 16 | 12 | r01 |
+| cells | about 327,000 placed | lane 59,912 placed, top 25,540, about 745,000 in all | r04, r05 |
+| lane outline | 2:3 at 58% | 145.4 x 96.9 um, 59.6% after placement | r04 |
+| channels | at most 12 um | 4 um with hard blockages | r03 |
+| SLVT share | at most 25% per level | lane 18.2%, top 9.4% | r04, r05 |
+| static IR drop | 0.5% lane, 2.5% top | not run | |
+| DRC, LVS, sign-off | SIGNOFF PASS per level | not run | |
+
+The bench figures come from the commit that carries this README. The flow
+runs r04 and r05 were made on the working tree between the commits named in
+their records, as the records say.
 
 Closed: specification, model with a decoder check of every packed block,
 RTL of both levels, testbenches passing on the RTL, constraints by mode,
@@ -45,10 +51,11 @@ their floorplan targets met, and the floorplan and early sign-off checks in
 CI.
 
 Open, with their figures in signoff/pending and the runs record:
-- timing at placement (both levels),
-- the lane's size against the plan (r01),
-- mutants, which cannot start because the lane RTL as Yosys reads it
-  differs from the RTL as Verilator reads it,
+- the top's timing at placement (r05), which needs register stages between
+  the sequencer and the select unit,
+- the lane's size, 2.3 times the plan (r01),
+- mutants at the top level, 25 of 30 caught where 26 are needed (the lane
+  level passes), and survivors at both levels that need sharper tests,
 - coverage (branches of the generated tables),
 - clock trees, routing, GDS, sign-off, IR drop, the hand-off views.
 
