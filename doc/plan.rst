@@ -180,6 +180,12 @@ The plan estimates 26,000 cells for a lane and 15,000 for the top's own
 logic at N = 12, about 327,000 in all. A first mapping of the top's RTL
 without scan gave about 19,900 cells, mostly in the tile buffer's write
 queues, the two 512-bit winner buffers and the spine stages, so the top's
-share is corrected to 20,000. The lane count is set within 12 to 16
+share is corrected to 20,000. The lane came to about 58,000 cells and
+7,100 flops after its timing rework, because it keeps a projection, a
+channel byte and a partition bit per texel and holds the pass-3 context
+apart from the next round's pass 1. With that size the lane count stays at
+the lowest accepted value, N = 12, for about 745,000 placed cells in all,
+and the lane outline is near 145 x 97 um, which makes the die near
+898 x 290 um. The lane count is set within 12 to 16
 from the first synthesis's counts, and the counts by unit are kept in the
 runs record.
