@@ -71,6 +71,15 @@ WNS and TNS are setup figures in ps.
      - not run
      - not run
      - 260,200 die
+   * - :doc:`r06_lane_place_landed`
+     - astc_lane
+     - detailed placement
+     - -176.1
+     - -56,340
+     - not run
+     - not run
+     - not run
+     - 65,160 cells in 13,497 core
 
 .. toctree::
    :hidden:
@@ -80,3 +89,4 @@ WNS and TNS are setup figures in ps.
    r03_top_place
    r04_lane_clock_tree
    r05_top_place_tree_views
+   r06_lane_place_landed

@@ -21,13 +21,13 @@ clocking, the [interface](doc/interface.rst), the bit-exact
 
 The design is **not signed off**. The RTL, the reference model and both
 testbenches are complete and pass. Both levels are placed at 889 ps. The
-lane is within the placement goal and has a clock tree, and the top misses
-it by 171 ps. Routing, the clock trees and the
+landed lane misses the placement goal by 131 ps (an earlier state of its
+RTL met it and took a clock tree), and the top misses it by 126 ps. Routing, the clock trees and the
 sign-off runs of both levels have not been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane, SS, 5% OCV | 889 ps, WNS no worse than -45 ps at placement | -23.9 ps placed, +0.02 ps after its clock tree | r04 |
+| clock, lane, SS, 5% OCV | 889 ps, WNS no worse than -45 ps at placement | landed RTL -176.1 ps placed; an earlier state -23.9 ps placed and +0.02 ps after its clock tree | r06, r04 |
 | clock, top | 889 ps, WNS no worse than -45 ps at placement | -171 ps placed | r05 |
 | hold, lane | 0 ps | +15 ps after the tree (flow estimate) | r04 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
@@ -40,9 +40,9 @@ sign-off runs of both levels have not been run.
 | static IR drop | 0.5% lane, 2.5% top | not run | |
 | DRC, LVS, sign-off | SIGNOFF PASS per level | not run | |
 
-The bench figures come from the commit that carries this README. The flow
-runs r04 and r05 were made on the working tree between the commits named in
-their records, as the records say.
+The bench figures and r06 come from the commit that carries this README.
+The flow runs r04 and r05 were made on the working tree between the commits
+named in their records, as the records say.
 
 Closed: specification, model with a decoder check of every packed block,
 RTL of both levels, testbenches passing on the RTL, constraints by mode,
