@@ -316,14 +316,18 @@ module lane_error (
     reg [7:0]  distance [0:3];
     reg [21:0] widened;
     reg [7:0]  decoded;
-    reg [8:0]  difference;
+    reg [8:0]  above;
+    reg [8:0]  below;
 
+    // Both differences are formed, so the distance needs no negation after
+    // the subtract.
     always @* begin
         for (c = 0; c < 4; c = c + 1) begin
             widened = {blend_6[c], 8'd0} + {8'd0, blend_6[c]} + 22'd32;
             decoded = widened[21:14];
-            difference = {1'b0, texel_6[8*c +: 8]} - {1'b0, decoded};
-            distance[c] = difference[8] ? 8'(-difference) : difference[7:0];
+            above = {1'b0, texel_6[8*c +: 8]} - {1'b0, decoded};
+            below = {1'b0, decoded} - {1'b0, texel_6[8*c +: 8]};
+            distance[c] = above[8] ? below[7:0] : above[7:0];
         end
     end
 

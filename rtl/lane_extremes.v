@@ -39,9 +39,6 @@ module lane_extremes (
     wire [31:0] low_color [0:1];
     wire [31:0] high_color [0:1];
 
-    wire fresh = first || !seen[partition];
-    wire new_low = fresh || $signed(projection) < $signed(low_value[partition]);
-    wire new_high = fresh || $signed(projection) > $signed(high_value[partition]);
     wire new_channel_low = first || channel_value < channel_low;
     wire new_channel_high = first || channel_value > channel_high;
 
@@ -66,6 +63,12 @@ module lane_extremes (
             reg [31:0] high_code_reg;
             reg [31:0] low_color_reg;
             reg [31:0] high_color_reg;
+
+            // Each partition compares with its own extremes, which keeps the
+            // partition select off the compare path.
+            wire       fresh = first || !seen[p];
+            wire       new_low = fresh || $signed(projection) < $signed(low_value_reg);
+            wire       new_high = fresh || $signed(projection) > $signed(high_value_reg);
 
             clock_gate u_low_gate (
                 .clk         (clk),

@@ -192,45 +192,66 @@ module lane_weights (
     reg [8:0]  divisor [0:1];
     reg [10:0] divisor_3 [0:1];
     reg [10:0] channel_divisor_3;
+    reg [1:0]  span_zero;
+    reg        channel_zero;
 
     always @(posedge weight_clk) begin
         for (p = 0; p < 2; p = p + 1) begin
             span8[p] <= 8'(span[p] >> shift[p]);
+            span_zero[p] <= 8'(span[p] >> shift[p]) == 8'd0;
             divisor[p] <= {span8[p], 1'b0};
             divisor_3[p] <= {1'b0, span8[p], 2'b00} + {2'b00, span8[p], 1'b0};
         end
         channel_divisor_3 <= {1'b0, channel_span, 2'b00} + {2'b00, channel_span, 1'b0};
+        channel_zero <= channel_span == 8'd0;
     end
 
     // Grid order
+    // The texel of each grid point is registered along with the point, so
+    // that R1 only reads the kept values. The idle point is 0, whose texel is
+    // texel 0.
     reg       stream;
     wire      points_active = start || stream;
     reg [2:0] point_x;
     reg [2:0] point_y;
     reg [5:0] point;
+    reg [5:0] texel;
+    reg [2:0] next_x;
+    reg [2:0] next_y;
 
     wire last_x = point_x == grid_width - 3'd1;
     wire last_point = last_x && point_y == grid_height - 3'd1;
 
+    always @* begin
+        if (reset || (points_active && last_point)) begin
+            next_x = 3'd0;
+            next_y = 3'd0;
+        end else if (points_active) begin
+            next_x = last_x ? 3'd0 : point_x + 3'd1;
+            next_y = last_x ? point_y + 3'd1 : point_y;
+        end else begin
+            next_x = point_x;
+            next_y = point_y;
+        end
+    end
+
+    wire [2:0] texel_x = grid_texel(block_width, grid_width, next_x);
+    wire [2:0] texel_y = grid_texel(block_height, grid_height, next_y);
+
     always @(posedge clk) begin
+        point_x <= next_x;
+        point_y <= next_y;
+        texel <= texel_y * block_width + {3'd0, texel_x};
         if (reset || (points_active && last_point)) begin
             stream <= 1'b0;
-            point_x <= 3'd0;
-            point_y <= 3'd0;
             point <= 6'd0;
         end else if (points_active) begin
             stream <= 1'b1;
-            point_x <= last_x ? 3'd0 : point_x + 3'd1;
-            point_y <= last_x ? point_y + 3'd1 : point_y;
             point <= point + 6'd1;
         end
     end
 
-    // R1: texel and kept values
-    wire [2:0] texel_x = grid_texel(block_width, grid_width, point_x);
-    wire [2:0] texel_y = grid_texel(block_height, grid_height, point_y);
-    wire [5:0] texel = texel_y * block_width + {3'd0, texel_x};
-
+    // R1: kept values
     wire [24:0] kept_value [0:35];
     wire [7:0]  kept_byte [0:35];
 
@@ -247,6 +268,9 @@ module lane_weights (
     reg [24:0] projection_1;
     reg [7:0]  channel_1;
     reg        partition_1;
+    reg [24:0] low_1;
+    reg [24:0] high_1;
+    wire       texel_partition = partitions[texel];
 
     always @(posedge clk) begin
         if (reset)
@@ -259,7 +283,9 @@ module lane_weights (
         point_1 <= point;
         projection_1 <= kept_value[texel];
         channel_1 <= kept_byte[texel];
-        partition_1 <= partitions[texel];
+        partition_1 <= texel_partition;
+        low_1 <= lowest[25*texel_partition +: 25];
+        high_1 <= highest[25*texel_partition +: 25];
     end
 
     // R2: distances
@@ -269,8 +295,8 @@ module lane_weights (
     reg [7:0]  distance_2;
     reg [7:0]  channel_distance_2;
 
-    wire [25:0] from_low = 26'($signed(projection_1) - $signed(lowest[25*partition_1 +: 25]));
-    wire [25:0] from_high = 26'($signed(highest[25*partition_1 +: 25]) - $signed(projection_1));
+    wire [25:0] from_low = 26'($signed(projection_1) - $signed(low_1));
+    wire [25:0] from_high = 26'($signed(high_1) - $signed(projection_1));
     wire [25:0] distance = swapped[partition_1] ? from_high : from_low;
 
     always @(posedge clk) begin
@@ -389,11 +415,11 @@ module lane_weights (
     reg [5:0] slot_6;
 
     always @(posedge weight_clk) begin
-        code_low_6 <= encode_weight((span8[partition_5] == 8'd0) ? 5'd0 : quotient_5);
-        code_high_6 <= encode_weight((span8[partition_5] == 8'd0) ? 5'd0 : quotient_5 | 5'd1);
+        code_low_6 <= encode_weight(span_zero[partition_5] ? 5'd0 : quotient_5);
+        code_high_6 <= encode_weight(span_zero[partition_5] ? 5'd0 : quotient_5 | 5'd1);
         rank_up_6 <= remainder_5 >= {5'd0, divisor[partition_5]};
-        channel_code_low_6 <= encode_weight((channel_span == 8'd0) ? 5'd0 : channel_quotient_5);
-        channel_code_high_6 <= encode_weight((channel_span == 8'd0) ? 5'd0 : channel_quotient_5 | 5'd1);
+        channel_code_low_6 <= encode_weight(channel_zero ? 5'd0 : channel_quotient_5);
+        channel_code_high_6 <= encode_weight(channel_zero ? 5'd0 : channel_quotient_5 | 5'd1);
         channel_rank_up_6 <= channel_remainder_5 >= {5'd0, channel_span, 1'b0};
         slot_6 <= dual ? {point_5[4:0], 1'b0} : point_5;
     end

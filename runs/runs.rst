@@ -74,12 +74,12 @@ WNS and TNS are setup figures in ps.
    * - :doc:`r06_lane_place_landed`
      - astc_lane
      - detailed placement
-     - -176.1
-     - -56,340
+     - -79.6
+     - -13,537
      - not run
      - not run
      - not run
-     - 65,160 cells in 13,497 core
+     - 58,079 cells synthesized
 
 .. toctree::
    :hidden:

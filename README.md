@@ -21,13 +21,13 @@ clocking, the [interface](doc/interface.rst), the bit-exact
 
 The design is **not signed off**. The RTL, the reference model and both
 testbenches are complete and pass. Both levels are placed at 889 ps. The
-landed lane misses the placement goal by 131 ps (an earlier state of its
+landed lane misses the placement goal by 35 ps (an earlier state of its
 RTL met it and took a clock tree), and the top misses it by 126 ps. Routing, the clock trees and the
 sign-off runs of both levels have not been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane, SS, 5% OCV | 889 ps, WNS no worse than -45 ps at placement | landed RTL -176.1 ps placed; an earlier state -23.9 ps placed and +0.02 ps after its clock tree | r06, r04 |
+| clock, lane, SS, 5% OCV | 889 ps, WNS no worse than -45 ps at placement | landed RTL -79.6 ps placed; an earlier state -23.9 ps placed and +0.02 ps after its clock tree | r06, r04 |
 | clock, top | 889 ps, WNS no worse than -45 ps at placement | -171 ps placed | r05 |
 | hold, lane | 0 ps | +15 ps after the tree (flow estimate) | r04 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
