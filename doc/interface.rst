@@ -150,7 +150,10 @@ lane result register       written at the end of each pass 3 with a result.
                            next round, whatever the footprints.
 credit                     a tile's first round starts only while blocks in
                            the output FIFO plus tiles started and not packed
-                           number fewer than 128.
+                           number fewer than 128. A block is taken off this
+                           count 7 cycles after its block word leaves the
+                           macro, once its credit has come back along the
+                           spine, so the count can be high but never low.
 =========================  ===================================================
 
 Lane ports

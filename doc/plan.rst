@@ -35,6 +35,16 @@ register into the tile's winner buffer. The packer encodes the block from
 the winner buffer and the tile record and writes the header word and the
 block word into the output FIFO.
 
+The resolve port, tile buffer, probe and sequencer sit at the west end of
+the spine, and the select unit, packer and output FIFO at the east end, so
+whatever passes between the two ends goes through the spine stages and is
+registered in each of them. Going east, the spine carries the texel stream,
+the descriptor loads, the round record that the sequencer sends at each
+round's start, the results and the read-out words. Going west, it carries
+the best error, the read-out address, the select unit's notice that a tile
+has gone to the packer, and the output FIFO's block credit. The select unit
+registers what it takes from the last stage before any of its own logic.
+
 Round schedule
 --------------
 
@@ -83,7 +93,9 @@ cycle and sets the lane's critical path. Every other per-texel operation is
 pipelined. The result register holds a round's result until the end of the
 next pass 3 that has a result, and the select unit reads a winner within 80
 cycles of the round's end. Eighty cycles is the shortest round (4x4), so the
-deadline holds whatever footprint follows.
+deadline holds whatever footprint follows. The westmost lane pair is the
+worst case, and there the last word leaves the lane 32 cycles after
+``res_done``.
 
 Memories
 --------
@@ -111,10 +123,19 @@ at SS and FF.
 
 Reset. ``rst_n`` is synchronized by two flops with asynchronous assertion,
 the only flops without scan. The synchronized reset then passes exactly
-D = 3 register stages to every unit and every lane: a root stage, one stage
-in each spine stage or top unit, and the lane's input register. Every unit
-therefore leaves reset on the same cycle. All other flops are scan flops
-with a synchronous reset.
+D = 3 register stages to every unit and every lane: a root stage, a unit
+stage in each spine stage or top unit, and a local stage, which in a lane is
+its input register. Every unit therefore leaves reset on the same cycle.
+
+The root stage has one flop for each lane pair column. Spine stage s takes
+copy s, and its unit stage drives the reset pins of its two lanes and its
+own local stage. The west units take the first copy and the east units the
+last. The root and unit stages carry the reset from the synchronizer at the
+west edge to the far column in two cycles, and each local stage resets only
+its own unit, so that no reset flop drives more than about 300 flops. The
+copies all have the same input, so they are marked ``keep`` to stop
+synthesis from merging them. All other flops are scan flops with a
+synchronous reset.
 
 Scan. Every flop but the two synchronizer stages is a scan flop. Each lane
 has two chains, and the top has 2N chains, chain k running through its spine
@@ -140,6 +161,7 @@ resolve input    578 ps                   284 ps to the first flop
 ``rsv_ready``    578 ps                   284 ps from the flop
 block port       400 ps each way          462 ps
 lane ports       registered both sides    one flop-to-flop hop each way
+spine            registered every stage   one lane pitch (149 um) a cycle
 SRAM read        218 ps + 10%             read data goes straight to a flop
 ===============  =======================  ===============================
 

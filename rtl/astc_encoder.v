@@ -22,17 +22,16 @@ module astc_encoder #(
     // Chains are stitched by the flow
     assign scan_out = {2*N_LANES{1'b0}};
 
-    // Reset tree
-    wire lane_reset;
-    wire reset_next;
-    wire reset;
+    // Reset tree, root copy s for the lane pair column of spine stage s. The
+    // west units take the first copy and the east units the last.
+    wire [STAGES-1:0] reset_root;
 
-    reset_pipeline u_reset_pipeline (
+    reset_pipeline #(
+        .ROOTS (STAGES)
+    ) u_reset_pipeline (
         .clk        (clk),
         .rst_n      (rst_n),
-        .lane_reset (lane_reset),
-        .reset_next (reset_next),
-        .reset      (reset)
+        .reset_root (reset_root)
     );
 
     // Resolve port
@@ -50,8 +49,7 @@ module astc_encoder #(
 
     rsv_port u_rsv_port (
         .clk          (clk),
-        .reset        (reset),
-        .reset_next   (reset_next),
+        .reset_root   (reset_root[0]),
         .rsv_valid    (rsv_valid),
         .rsv_kind     (rsv_kind),
         .rsv_data     (rsv_data),
@@ -89,7 +87,7 @@ module astc_encoder #(
 
     tile_buffer u_tile_buffer (
         .clk                  (clk),
-        .reset                (reset),
+        .reset_root           (reset_root[0]),
         .scan_en              (scan_en),
         .close_valid          (close_valid),
         .close_tile           (close_tile),
@@ -129,7 +127,7 @@ module astc_encoder #(
 
     probe u_probe (
         .clk                     (clk),
-        .reset                   (reset),
+        .reset_root              (reset_root[0]),
         .scan_en                 (scan_en),
         .probe_tile_valid        (probe_tile_valid),
         .probe_tile_ready        (probe_tile_ready),
@@ -159,11 +157,20 @@ module astc_encoder #(
     wire [4:0]  chain_cand_index [0:STAGES];
     wire [31:0] chain_cand_word [0:STAGES];
     wire [3:0]  chain_cand_lane [0:STAGES];
+    wire        chain_round_start [0:STAGES];
+    wire [3:0]  chain_round_tag [0:STAGES];
+    wire        chain_round_first [0:STAGES];
+    wire        chain_round_last [0:STAGES];
+    wire [15:0] chain_round_x [0:STAGES];
+    wire [15:0] chain_round_y [0:STAGES];
+    wire [2:0]  chain_round_footprint [0:STAGES];
     wire [23:0] chain_best_error [0:STAGES];
     wire [3:0]  chain_best_tag [0:STAGES];
     wire        chain_dump_read [0:STAGES];
     wire [3:0]  chain_dump_addr [0:STAGES];
     wire [3:0]  chain_dump_lane [0:STAGES];
+    wire        chain_tile_handed [0:STAGES];
+    wire        chain_block_read [0:STAGES];
     wire        chain_result_done [0:STAGES];
     wire        chain_result_hit [0:STAGES];
     wire [23:0] chain_result_error [0:STAGES];
@@ -172,29 +179,19 @@ module astc_encoder #(
     wire [31:0] chain_dump_data [0:STAGES];
 
     // Sequencer
-    wire         block_read;
-    wire         tile_handed;
-    wire         round_start;
-    wire [3:0]   round_tag;
-    wire         round_first;
-    wire         round_last;
-    wire [15:0]  round_x;
-    wire [15:0]  round_y;
-    wire [2:0]   round_footprint;
-
     sequencer #(
         .N_LANES (N_LANES)
     ) u_sequencer (
         .clk                     (clk),
-        .reset                   (reset),
+        .reset_root              (reset_root[0]),
         .scan_en                 (scan_en),
         .list_done               (list_done),
         .list_release            (list_release),
         .descriptor_read         (descriptor_read),
         .descriptor_read_address (descriptor_read_address),
         .descriptor_read_data    (descriptor_read_data),
-        .block_read              (block_read),
-        .tile_handed             (tile_handed),
+        .block_read              (chain_block_read[0]),
+        .tile_handed             (chain_tile_handed[0]),
         .stream_read             (stream_read),
         .stream_address          (stream_address),
         .stream_data             (stream_data),
@@ -215,13 +212,13 @@ module astc_encoder #(
         .cand_index              (chain_cand_index[0]),
         .cand_word               (chain_cand_word[0]),
         .cand_lane               (chain_cand_lane[0]),
-        .round_start             (round_start),
-        .round_tag               (round_tag),
-        .round_first             (round_first),
-        .round_last              (round_last),
-        .round_x                 (round_x),
-        .round_y                 (round_y),
-        .round_footprint         (round_footprint)
+        .round_start             (chain_round_start[0]),
+        .round_tag               (chain_round_tag[0]),
+        .round_first             (chain_round_first[0]),
+        .round_last              (chain_round_last[0]),
+        .round_x                 (chain_round_x[0]),
+        .round_y                 (chain_round_y[0]),
+        .round_footprint         (chain_round_footprint[0])
     );
 
     // Nothing enters the result and read-out paths from the west end
@@ -249,66 +246,83 @@ module astc_encoder #(
             spine_stage #(
                 .STAGE (s)
             ) u_stage (
-                .clk               (clk),
-                .reset             (reset),
-                .lane_reset        (lane_reset),
-                .tex_valid_in      (chain_tex_valid[s]),
-                .tex_first_in      (chain_tex_first[s]),
-                .tex_pass_in       (chain_tex_pass[s]),
-                .tex_index_in      (chain_tex_index[s]),
-                .tex_texel_in      (chain_tex_texel[s]),
-                .tex_footprint_in  (chain_tex_footprint[s]),
-                .tex_tag_in        (chain_tex_tag[s]),
-                .cand_load_in      (chain_cand_load[s]),
-                .cand_live_in      (chain_cand_live[s]),
-                .cand_index_in     (chain_cand_index[s]),
-                .cand_word_in      (chain_cand_word[s]),
-                .cand_lane_in      (chain_cand_lane[s]),
-                .tex_valid_out     (chain_tex_valid[s+1]),
-                .tex_first_out     (chain_tex_first[s+1]),
-                .tex_pass_out      (chain_tex_pass[s+1]),
-                .tex_index_out     (chain_tex_index[s+1]),
-                .tex_texel_out     (chain_tex_texel[s+1]),
-                .tex_footprint_out (chain_tex_footprint[s+1]),
-                .tex_tag_out       (chain_tex_tag[s+1]),
-                .cand_load_out     (chain_cand_load[s+1]),
-                .cand_live_out     (chain_cand_live[s+1]),
-                .cand_index_out    (chain_cand_index[s+1]),
-                .cand_word_out     (chain_cand_word[s+1]),
-                .cand_lane_out     (chain_cand_lane[s+1]),
-                .best_error_in     (chain_best_error[s+1]),
-                .best_tag_in       (chain_best_tag[s+1]),
-                .dump_read_in      (chain_dump_read[s+1]),
-                .dump_addr_in      (chain_dump_addr[s+1]),
-                .dump_lane_in      (chain_dump_lane[s+1]),
-                .best_error_out    (chain_best_error[s]),
-                .best_tag_out      (chain_best_tag[s]),
-                .dump_read_out     (chain_dump_read[s]),
-                .dump_addr_out     (chain_dump_addr[s]),
-                .dump_lane_out     (chain_dump_lane[s]),
-                .result_done_in    (chain_result_done[s]),
-                .result_hit_in     (chain_result_hit[s]),
-                .result_error_in   (chain_result_error[s]),
-                .result_lane_in    (chain_result_lane[s]),
-                .dump_valid_in     (chain_dump_valid[s]),
-                .dump_data_in      (chain_dump_data[s]),
-                .result_done_out   (chain_result_done[s+1]),
-                .result_hit_out    (chain_result_hit[s+1]),
-                .result_error_out  (chain_result_error[s+1]),
-                .result_lane_out   (chain_result_lane[s+1]),
-                .dump_valid_out    (chain_dump_valid[s+1]),
-                .dump_data_out     (chain_dump_data[s+1]),
-                .lane_rst_n        (lane_rst_n[2*s]),
-                .cand_load_a       (lane_cand_load[2*s]),
-                .cand_load_b       (lane_cand_load[2*s+1]),
-                .res_done_a        (lane_res_done[2*s]),
-                .res_hit_a         (lane_res_hit[2*s]),
-                .res_error_a       (lane_res_error[2*s]),
-                .dump_data_a       (lane_dump_data[2*s]),
-                .res_done_b        (lane_res_done[2*s+1]),
-                .res_hit_b         (lane_res_hit[2*s+1]),
-                .res_error_b       (lane_res_error[2*s+1]),
-                .dump_data_b       (lane_dump_data[2*s+1])
+                .clk                 (clk),
+                .reset_root          (reset_root[s]),
+                .tex_valid_in        (chain_tex_valid[s]),
+                .tex_first_in        (chain_tex_first[s]),
+                .tex_pass_in         (chain_tex_pass[s]),
+                .tex_index_in        (chain_tex_index[s]),
+                .tex_texel_in        (chain_tex_texel[s]),
+                .tex_footprint_in    (chain_tex_footprint[s]),
+                .tex_tag_in          (chain_tex_tag[s]),
+                .cand_load_in        (chain_cand_load[s]),
+                .cand_live_in        (chain_cand_live[s]),
+                .cand_index_in       (chain_cand_index[s]),
+                .cand_word_in        (chain_cand_word[s]),
+                .cand_lane_in        (chain_cand_lane[s]),
+                .tex_valid_out       (chain_tex_valid[s+1]),
+                .tex_first_out       (chain_tex_first[s+1]),
+                .tex_pass_out        (chain_tex_pass[s+1]),
+                .tex_index_out       (chain_tex_index[s+1]),
+                .tex_texel_out       (chain_tex_texel[s+1]),
+                .tex_footprint_out   (chain_tex_footprint[s+1]),
+                .tex_tag_out         (chain_tex_tag[s+1]),
+                .cand_load_out       (chain_cand_load[s+1]),
+                .cand_live_out       (chain_cand_live[s+1]),
+                .cand_index_out      (chain_cand_index[s+1]),
+                .cand_word_out       (chain_cand_word[s+1]),
+                .cand_lane_out       (chain_cand_lane[s+1]),
+                .round_start_in      (chain_round_start[s]),
+                .round_tag_in        (chain_round_tag[s]),
+                .round_first_in      (chain_round_first[s]),
+                .round_last_in       (chain_round_last[s]),
+                .round_x_in          (chain_round_x[s]),
+                .round_y_in          (chain_round_y[s]),
+                .round_footprint_in  (chain_round_footprint[s]),
+                .round_start_out     (chain_round_start[s+1]),
+                .round_tag_out       (chain_round_tag[s+1]),
+                .round_first_out     (chain_round_first[s+1]),
+                .round_last_out      (chain_round_last[s+1]),
+                .round_x_out         (chain_round_x[s+1]),
+                .round_y_out         (chain_round_y[s+1]),
+                .round_footprint_out (chain_round_footprint[s+1]),
+                .best_error_in       (chain_best_error[s+1]),
+                .best_tag_in         (chain_best_tag[s+1]),
+                .dump_read_in        (chain_dump_read[s+1]),
+                .dump_addr_in        (chain_dump_addr[s+1]),
+                .dump_lane_in        (chain_dump_lane[s+1]),
+                .best_error_out      (chain_best_error[s]),
+                .best_tag_out        (chain_best_tag[s]),
+                .dump_read_out       (chain_dump_read[s]),
+                .dump_addr_out       (chain_dump_addr[s]),
+                .dump_lane_out       (chain_dump_lane[s]),
+                .tile_handed_in      (chain_tile_handed[s+1]),
+                .block_read_in       (chain_block_read[s+1]),
+                .tile_handed_out     (chain_tile_handed[s]),
+                .block_read_out      (chain_block_read[s]),
+                .result_done_in      (chain_result_done[s]),
+                .result_hit_in       (chain_result_hit[s]),
+                .result_error_in     (chain_result_error[s]),
+                .result_lane_in      (chain_result_lane[s]),
+                .dump_valid_in       (chain_dump_valid[s]),
+                .dump_data_in        (chain_dump_data[s]),
+                .result_done_out     (chain_result_done[s+1]),
+                .result_hit_out      (chain_result_hit[s+1]),
+                .result_error_out    (chain_result_error[s+1]),
+                .result_lane_out     (chain_result_lane[s+1]),
+                .dump_valid_out      (chain_dump_valid[s+1]),
+                .dump_data_out       (chain_dump_data[s+1]),
+                .lane_rst_n          (lane_rst_n[2*s]),
+                .cand_load_a         (lane_cand_load[2*s]),
+                .cand_load_b         (lane_cand_load[2*s+1]),
+                .res_done_a          (lane_res_done[2*s]),
+                .res_hit_a           (lane_res_hit[2*s]),
+                .res_error_a         (lane_res_error[2*s]),
+                .dump_data_a         (lane_dump_data[2*s]),
+                .res_done_b          (lane_res_done[2*s+1]),
+                .res_hit_b           (lane_res_hit[2*s+1]),
+                .res_error_b         (lane_res_error[2*s+1]),
+                .dump_data_b         (lane_dump_data[2*s+1])
             );
 
             // Both lanes of the pair share the stage's reset flop
@@ -361,15 +375,15 @@ module astc_encoder #(
 
     select u_select (
         .clk             (clk),
-        .reset           (reset),
+        .reset_root      (reset_root[STAGES-1]),
         .scan_en         (scan_en),
-        .round_start     (round_start),
-        .round_tag       (round_tag),
-        .round_first     (round_first),
-        .round_last      (round_last),
-        .round_x         (round_x),
-        .round_y         (round_y),
-        .round_footprint (round_footprint),
+        .round_start     (chain_round_start[STAGES]),
+        .round_tag       (chain_round_tag[STAGES]),
+        .round_first     (chain_round_first[STAGES]),
+        .round_last      (chain_round_last[STAGES]),
+        .round_x         (chain_round_x[STAGES]),
+        .round_y         (chain_round_y[STAGES]),
+        .round_footprint (chain_round_footprint[STAGES]),
         .result_done     (chain_result_done[STAGES]),
         .result_hit      (chain_result_hit[STAGES]),
         .result_error    (chain_result_error[STAGES]),
@@ -388,7 +402,7 @@ module astc_encoder #(
         .pack_x          (pack_x),
         .pack_y          (pack_y),
         .pack_footprint  (pack_footprint),
-        .tile_handed     (tile_handed)
+        .tile_handed     (chain_tile_handed[STAGES])
     );
 
     // Packer
@@ -397,7 +411,7 @@ module astc_encoder #(
 
     packer u_packer (
         .clk             (clk),
-        .reset           (reset),
+        .reset_root      (reset_root[STAGES-1]),
         .pack_valid      (pack_valid),
         .pack_ready      (pack_ready),
         .pack_result     (pack_result),
@@ -412,8 +426,7 @@ module astc_encoder #(
     // Output FIFO
     out_fifo u_out_fifo (
         .clk             (clk),
-        .reset           (reset),
-        .reset_next      (reset_next),
+        .reset_root      (reset_root[STAGES-1]),
         .scan_en         (scan_en),
         .fifo_write      (fifo_write),
         .fifo_write_data (fifo_write_data),
@@ -421,7 +434,7 @@ module astc_encoder #(
         .blk_last        (blk_last),
         .blk_data        (blk_data),
         .blk_ready       (blk_ready),
-        .block_read      (block_read)
+        .block_read      (chain_block_read[STAGES])
     );
 
 endmodule

@@ -6,8 +6,7 @@
 // blk_ready is low.
 module out_fifo (
     input  wire         clk,
-    input  wire         reset,
-    input  wire         reset_next,
+    input  wire         reset_root,
     input  wire         scan_en,
     input  wire         fifo_write,
     input  wire [128:0] fifo_write_data,
@@ -17,6 +16,20 @@ module out_fifo (
     input  wire         blk_ready,
     output reg          block_read
 );
+
+    // Reset, unit and local stages
+    reg reset_next;
+    reg reset;
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_next <= reset_root;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset <= reset_next;
+    end
 
     reg [8:0] write_pointer;
     reg [8:0] read_pointer;
@@ -60,7 +73,7 @@ module out_fifo (
 
     // The header word sits at an even address and its block word at the next
     // one. The credit is returned a cycle after the block word leaves the
-    // macro, which is on the safe side.
+    // macro and then travels west along the spine, which is on the safe side.
     always @(posedge clk) begin
         if (reset) begin
             landing <= 1'b0;

@@ -8,7 +8,7 @@
 // so that they grow down from bit 127.
 module packer (
     input  wire         clk,
-    input  wire         reset,
+    input  wire         reset_root,
     input  wire         pack_valid,
     output wire         pack_ready,
     input  wire [511:0] pack_result,
@@ -19,6 +19,20 @@ module packer (
     output wire         fifo_write,
     output wire [128:0] fifo_write_data
 );
+
+    // Reset, unit and local stages
+    reg reset_unit;
+    reg reset;
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_unit <= reset_root;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset <= reset_unit;
+    end
 
     localparam [1:0] TAG_NONE     = 2'd0;
     localparam [1:0] TAG_COLOR    = 2'd1;

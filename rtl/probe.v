@@ -7,7 +7,7 @@
 // template rows while the next tile is analysed.
 module probe (
     input  wire         clk,
-    input  wire         reset,
+    input  wire         reset_root,
     input  wire         scan_en,
     input  wire         probe_tile_valid,
     output wire         probe_tile_ready,
@@ -23,6 +23,20 @@ module probe (
     input  wire [8:0]   descriptor_read_address,
     output wire [31:0]  descriptor_read_data
 );
+
+    // Reset, unit and local stages
+    reg reset_unit;
+    reg reset;
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_unit <= reset_root;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset <= reset_unit;
+    end
 
     `include "astc_tables.vh"
 

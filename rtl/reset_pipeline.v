@@ -1,10 +1,10 @@
-// Reset synchronizer and the root of the internal reset tree
-module reset_pipeline (
-    input  wire clk,
-    input  wire rst_n,
-    output wire lane_reset,
-    output wire reset_next,
-    output wire reset
+// Reset synchronizer and the root stage of the internal reset tree
+module reset_pipeline #(
+    parameter ROOTS = 6
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    output wire [ROOTS-1:0] reset_root
 );
 
     wire reset_n_sync;
@@ -15,21 +15,23 @@ module reset_pipeline (
         .reset_n_sync (reset_n_sync)
     );
 
-    // Three stages to every top unit. The lanes take the root stage through
-    // one spine stage flop and their own input register, so that every flop
-    // of the macro leaves reset on the same edge.
-    reg stage_1;
-    reg stage_2;
-    reg stage_3;
+    // One root flop per lane pair column. Each unit and spine stage adds its
+    // own unit stage and local stage, so every flop of the macro still leaves
+    // reset three edges after the synchronizer. The copies are kept apart in
+    // synthesis, which would otherwise merge them into one flop that reaches
+    // across the die.
+    genvar r;
+    generate
+        for (r = 0; r < ROOTS; r = r + 1) begin : gen_root
+            reg root;
 
-    always @(posedge clk) begin
-        stage_1 <= !reset_n_sync;
-        stage_2 <= stage_1;
-        stage_3 <= stage_2;
-    end
+            (* keep *)
+            always @(posedge clk) begin
+                root <= !reset_n_sync;
+            end
 
-    assign lane_reset = stage_1;
-    assign reset_next = stage_2;
-    assign reset = stage_3;
+            assign reset_root[r] = root;
+        end
+    endgenerate
 
 endmodule

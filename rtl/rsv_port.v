@@ -6,8 +6,7 @@
 // zero fill of the words that an early header left unwritten.
 module rsv_port (
     input  wire         clk,
-    input  wire         reset,
-    input  wire         reset_next,
+    input  wire         reset_root,
     input  wire         rsv_valid,
     input  wire [1:0]   rsv_kind,
     input  wire [127:0] rsv_data,
@@ -24,6 +23,20 @@ module rsv_port (
     output wire [3:0]   write_word,
     output wire [127:0] write_data
 );
+
+    // Reset, unit and local stages
+    reg reset_next;
+    reg reset;
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_next <= reset_root;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset <= reset_next;
+    end
 
     // Input register
     reg         beat_offered;
@@ -131,11 +144,16 @@ module rsv_port (
     assign close_word = open_word;
     assign close_end = open_end;
 
+    // The write fields choose on the beat's kind alone. They only matter
+    // with write_valid, and this keeps the reset out of the 128-bit data path
+    // into the write queues.
+    wire header_kind = beat_kind == 2'd1;
+
     assign write_valid = is_header || texel_accepted;
-    assign write_header = is_header;
-    assign write_last = !is_header && texel_last;
-    assign write_tile = is_header ? next_tile : open_tile;
-    assign write_word = is_header ? 4'd15 : open_word;
-    assign write_data = is_header ? header_word : (beat_data & texel_mask);
+    assign write_header = header_kind;
+    assign write_last = !header_kind && texel_last;
+    assign write_tile = header_kind ? next_tile : open_tile;
+    assign write_word = header_kind ? 4'd15 : open_word;
+    assign write_data = header_kind ? header_word : (beat_data & texel_mask);
 
 endmodule

@@ -1,13 +1,13 @@
 // Select unit
-// Each round's reduced result arrives from the spine with the round record
-// that the sequencer queued at its start. A round winner that beats the
-// tile's best so far becomes the new best on the best-error bus and is read
-// out of its lane, sixteen words, into the tile's winner buffer. After the
-// tile's last round the buffer and the tile record go to the packer, and the
-// next tile writes the other buffer.
+// Each round's reduced result arrives from the spine and meets the round
+// record that came east along the spine from the round's start. A round
+// winner that beats the tile's best so far becomes the new best on the
+// best-error bus and is read out of its lane, sixteen words, into the tile's
+// winner buffer. After the tile's last round the buffer and the tile record go
+// to the packer, and the next tile writes the other buffer.
 module select (
     input  wire         clk,
-    input  wire         reset,
+    input  wire         reset_root,
     input  wire         scan_en,
     input  wire         round_start,
     input  wire [3:0]   round_tag,
@@ -37,7 +37,47 @@ module select (
     output reg          tile_handed
 );
 
-    // Round records, at most two rounds between start and result
+    // Reset, unit and local stages
+    reg reset_unit;
+    reg reset;
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_unit <= reset_root;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset <= reset_unit;
+    end
+
+    // Results and read-out words are registered as they leave the last spine
+    // stage, so that the long wire from that stage carries no logic.
+    reg        arrived_done;
+    reg        arrived_hit;
+    reg [23:0] arrived_error;
+    reg [3:0]  arrived_lane;
+    reg        arrived_dump_valid;
+    reg [31:0] arrived_dump_data;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            arrived_done <= 1'b0;
+            arrived_dump_valid <= 1'b0;
+        end else begin
+            arrived_done <= result_done;
+            arrived_dump_valid <= dump_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        arrived_hit <= result_hit;
+        arrived_error <= result_error;
+        arrived_lane <= result_lane;
+        arrived_dump_data <= dump_data;
+    end
+
+    // Round records, at most two rounds between record and result
     reg        queue_first [0:1];
     reg        queue_last [0:1];
     reg [3:0]  queue_tag [0:1];
@@ -65,7 +105,7 @@ module select (
         end else begin
             if (round_start)
                 queue_tail <= !queue_tail;
-            if (result_done)
+            if (arrived_done)
                 queue_head <= !queue_head;
         end
     end
@@ -84,7 +124,7 @@ module select (
     reg        receiving;
     reg [3:0]  receive_word;
 
-    wire improve = result_hit && (round_is_first || !tile_found || result_error < best_error);
+    wire improve = arrived_hit && (round_is_first || !tile_found || arrived_error < best_error);
     wire finish = tile_finishing && !receiving && !pack_valid;
 
 
@@ -94,12 +134,12 @@ module select (
             tile_finishing <= 1'b0;
             best_error <= 24'hffffff;
             best_tag <= 4'd0;
-        end else if (result_done) begin
+        end else if (arrived_done) begin
             tile_finishing <= round_is_last;
             best_tag <= queue_tag[queue_head];
             if (improve) begin
                 tile_found <= 1'b1;
-                best_error <= result_error;
+                best_error <= arrived_error;
             end else if (round_is_first) begin
                 tile_found <= 1'b0;
                 best_error <= 24'hffffff;
@@ -110,7 +150,7 @@ module select (
     end
 
     always @(posedge clk) begin
-        if (result_done && round_is_first) begin
+        if (arrived_done && round_is_first) begin
             tile_x <= queue_x[queue_head];
             tile_y <= queue_y[queue_head];
             tile_footprint <= queue_footprint[queue_head];
@@ -121,10 +161,10 @@ module select (
     always @(posedge clk) begin
         if (reset) begin
             dump_read <= 1'b0;
-        end else if (result_done && improve) begin
+        end else if (arrived_done && improve) begin
             dump_read <= 1'b1;
             dump_addr <= 4'd0;
-            dump_lane <= result_lane;
+            dump_lane <= arrived_lane;
         end else if (dump_read) begin
             dump_read <= dump_addr != 4'd15;
             dump_addr <= dump_addr + 4'd1;
@@ -135,17 +175,17 @@ module select (
         if (reset) begin
             receiving <= 1'b0;
             receive_word <= 4'd0;
-        end else if (result_done && improve) begin
+        end else if (arrived_done && improve) begin
             receiving <= 1'b1;
             receive_word <= 4'd0;
-        end else if (dump_valid) begin
+        end else if (arrived_dump_valid) begin
             receiving <= receive_word != 4'd15;
             receive_word <= receive_word + 4'd1;
         end
     end
 
-    // Hand-over to the packer, and its notice to the sequencer at the far
-    // end of the spine
+    // Hand-over to the packer, and its notice to the sequencer, which goes
+    // west along the spine
     always @(posedge clk) begin
         if (reset)
             tile_handed <= 1'b0;
@@ -179,7 +219,7 @@ module select (
     // Winner buffers, one clock gate per word. A tile without any result is
     // handed over with its buffer cleared and the error all ones.
     wire clear = finish && !tile_found;
-    wire [31:0] buffer_data = clear ? 32'd0 : dump_data;
+    wire [31:0] buffer_data = clear ? 32'd0 : arrived_dump_data;
     wire [1023:0] buffer_words;
 
     genvar w;
@@ -191,7 +231,7 @@ module select (
             wire       word_clk;
             reg [31:0] word;
             wire       selected = write_buffer == BUFFER[0];
-            wire       written = dump_valid && receive_word == WORD[3:0];
+            wire       written = arrived_dump_valid && receive_word == WORD[3:0];
 
             clock_gate u_gate (
                 .clk         (clk),

@@ -9,7 +9,7 @@ module sequencer #(
     parameter N_LANES = 12
 ) (
     input  wire         clk,
-    input  wire         reset,
+    input  wire         reset_root,
     input  wire         scan_en,
     input  wire         list_done,
     output reg          list_release,
@@ -46,6 +46,20 @@ module sequencer #(
     output reg  [15:0]  round_y,
     output reg  [2:0]   round_footprint
 );
+
+    // Reset, unit and local stages
+    reg reset_unit;
+    reg reset;
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_unit <= reset_root;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset <= reset_unit;
+    end
 
     // Shortlists written by the probe and not yet taken
     reg [4:0] lists_ready;

@@ -1,16 +1,16 @@
 // Spine stage of one lane pair
-// The stage registers everything that passes its lane pair: the texel stream
-// and descriptor loads going east, the best error and the read-out address
-// going west, and the lane outputs as they leave the lanes. Results are
-// reduced on the way east to the least error, the upstream lanes winning ties
-// because they run the lower shortlist indices. Read-out data joins the
-// eastbound path three cycles after its address left the stage.
+// The stage registers everything that passes its lane pair: the texel stream,
+// descriptor loads and round records going east, the best error, read-out
+// address, tile hand-over and block credit going west, and the lane outputs
+// as they leave the lanes. Results are reduced on the way east to the least
+// error, the upstream lanes winning ties because they run the lower shortlist
+// indices. Read-out data joins the eastbound path three cycles after its
+// address left the stage.
 module spine_stage #(
     parameter STAGE = 0
 ) (
     input  wire        clk,
-    input  wire        reset,
-    input  wire        lane_reset,
+    input  wire        reset_root,
 
     // Texel stream and loads, from the west
     input  wire        tex_valid_in,
@@ -38,6 +38,22 @@ module spine_stage #(
     output reg  [31:0] cand_word_out,
     output reg  [3:0]  cand_lane_out,
 
+    // Round records for the select unit, from the west
+    input  wire        round_start_in,
+    input  wire [3:0]  round_tag_in,
+    input  wire        round_first_in,
+    input  wire        round_last_in,
+    input  wire [15:0] round_x_in,
+    input  wire [15:0] round_y_in,
+    input  wire [2:0]  round_footprint_in,
+    output reg         round_start_out,
+    output reg  [3:0]  round_tag_out,
+    output reg         round_first_out,
+    output reg         round_last_out,
+    output reg  [15:0] round_x_out,
+    output reg  [15:0] round_y_out,
+    output reg  [2:0]  round_footprint_out,
+
     // Best error and read-out requests, from the east
     input  wire [23:0] best_error_in,
     input  wire [3:0]  best_tag_in,
@@ -49,6 +65,12 @@ module spine_stage #(
     output reg         dump_read_out,
     output reg  [3:0]  dump_addr_out,
     output reg  [3:0]  dump_lane_out,
+
+    // Tile hand-over and block credit for the sequencer, from the east
+    input  wire        tile_handed_in,
+    input  wire        block_read_in,
+    output reg         tile_handed_out,
+    output reg         block_read_out,
 
     // Round results and read-out data, from the west
     input  wire        result_done_in,
@@ -81,9 +103,19 @@ module spine_stage #(
     localparam [3:0] LANE_A = 2 * STAGE;
     localparam [3:0] LANE_B = 2 * STAGE + 1;
 
-    // Lane reset, the second of its three stages
+    // Reset: the unit stage drives the lane pair, whose input registers are
+    // the third stage, and the local stage resets the stage's own flops on
+    // the same edge as the lanes.
+    reg reset;
+
+    (* keep *)
     always @(posedge clk) begin
-        lane_rst_n <= !lane_reset;
+        lane_rst_n <= !reset_root;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset <= !lane_rst_n;
     end
 
     // Eastbound stream and loads
@@ -115,6 +147,23 @@ module spine_stage #(
         cand_lane_out <= cand_lane_in;
     end
 
+    // Eastbound round records
+    always @(posedge clk) begin
+        if (reset)
+            round_start_out <= 1'b0;
+        else
+            round_start_out <= round_start_in;
+    end
+
+    always @(posedge clk) begin
+        round_tag_out <= round_tag_in;
+        round_first_out <= round_first_in;
+        round_last_out <= round_last_in;
+        round_x_out <= round_x_in;
+        round_y_out <= round_y_in;
+        round_footprint_out <= round_footprint_in;
+    end
+
     // Westbound best error and read-out address
     always @(posedge clk) begin
         if (reset) begin
@@ -131,6 +180,17 @@ module spine_stage #(
     always @(posedge clk) begin
         dump_addr_out <= dump_addr_in;
         dump_lane_out <= dump_lane_in;
+    end
+
+    // Westbound hand-over and credit
+    always @(posedge clk) begin
+        if (reset) begin
+            tile_handed_out <= 1'b0;
+            block_read_out <= 1'b0;
+        end else begin
+            tile_handed_out <= tile_handed_in;
+            block_read_out <= block_read_in;
+        end
     end
 
     // Lane outputs

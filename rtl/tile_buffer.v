@@ -7,7 +7,7 @@
 // with the footprint and length read back from the header word.
 module tile_buffer (
     input  wire         clk,
-    input  wire         reset,
+    input  wire         reset_root,
     input  wire         scan_en,
     input  wire         close_valid,
     input  wire [5:0]   close_tile,
@@ -37,6 +37,20 @@ module tile_buffer (
     output wire         header_grant,
     output wire [45:0]  header_data
 );
+
+    // Reset, unit and local stages
+    reg reset_unit;
+    reg reset;
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset_unit <= reset_root;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        reset <= reset_unit;
+    end
 
     localparam QUEUE_DEPTH = 4;
 
