@@ -80,6 +80,15 @@ bits     field
 Block beat (``blk_last`` high): the 128-bit ASTC block, with bit ``b`` of
 the block (bit ``b mod 8`` of byte ``b div 8``) in ``blk_data[b]``.
 
+A tile for which no candidate gives a result has shortlist index 0 and
+error 0xFFFFFF in its header beat. Its block beat is the block of
+descriptor word 0 with every endpoint and weight value zero: one partition,
+CEM 8 and the footprint's full weight grid at 2 weight levels. For 5x5, 6x5
+and 6x6 that decodes to opaque black. For 4x4 and 5x4 it has fewer than the
+format's 24 weight bits, so a decoder gives the error color. The probe
+never causes this case, because every template row is legal and no
+candidate of a tile's first round can abort (best-error bus, below).
+
 ``blk_data`` and ``blk_last`` hold while ``blk_valid`` is high and
 ``blk_ready`` low. Blocks leave in the order the headers arrived. No block
 is dropped: when the block port stalls, the encoder fills its queues and
@@ -100,18 +109,42 @@ Reset
 -----
 
 ``rst_n`` is synchronized by two stages and then reaches every unit and
-every lane through exactly D = 3 register stages, so the whole encoder
-enters and leaves reset on the same cycle. While the internal reset is
-asserted ``rsv_ready`` and ``blk_valid`` are low, every queue is emptied
+every lane through exactly D = 3 register stages. While the internal reset
+is asserted ``rsv_ready`` and ``blk_valid`` are low, every queue is emptied
 and the configuration returns to its reset value.
+
+Edges are the rising edges of ``clk``, and a signal is high or low at an
+edge when that edge samples it so. When ``rst_n`` falls, edge 1 is the
+first edge after the fall, since the synchronizer clears at once. When it
+rises, edge 1 is the first edge at which the synchronizer samples it high.
+
+==================  ===================================  ====================================
+signal              after ``rst_n`` falls                after ``rst_n`` rises
+==================  ===================================  ====================================
+internal reset      clears the logic from edge 4         clears it up to edge 5, and the
+                                                         logic runs from edge 6
+``rsv_ready``       may be high up to edge 3,            low up to edge 5, high from edge 6
+                    low from edge 4                      while the tile buffer has room
+``blk_valid``       may be high up to edge 3,            low until the first block after the
+                    low from edge 4                      reset
+==================  ===================================  ====================================
+
+The whole encoder leaves reset on one edge, but entry can differ by one
+edge across the die. When ``rst_n`` falls too close to edge 1 for the root
+copy of a port's unit, that port's falling-edge column above moves one edge
+later (high up to edge 4, low from edge 5). The resolve port uses the west
+copy and the block port the east one.
 
 - ``rst_n`` must be held low for at least 3 + D = 6 cycles with ``scan_en``
   low.
-- A transfer completed in the 2 + D = 5 cycles after ``rst_n`` falls is
-  discarded, and a block whose header beat has left may lose its block beat.
-- The first transfer is possible on the cycle after the internal reset
-  ends, at most 2 + D + 1 cycles after ``rst_n`` rises.
-- After scan shift, a functional reset must be applied before traffic.
+- A reset discards every tile and block inside the encoder, including the
+  resolve beats taken on edges 1 to 3 (or 4). A block whose header beat has
+  left may lose its block beat.
+- The first resolve beat can be taken on edge 6, which is 2 + D + 1.
+- After scan shift a functional reset must be applied before traffic. Until
+  it acts, every output is undefined and ``rsv_ready`` and ``blk_valid``
+  can be high. The back end must hold ``rsv_valid`` low and ignore the block
+  port from the start of the shift through edge 4 of that reset.
 
 Shared resources
 ----------------
@@ -136,24 +169,37 @@ tile slot                  tile t uses bank t mod 2, slot (t div 2) mod 16.
 shortlist slot             tile t uses bank t mod 2, slot (t div 2) mod 8.
                            Free after the tile's last descriptor load. The
                            probe waits for a free slot.
-best-error bus             carries the tile's least error so far and its
-                           4-bit tile tag. A lane compares only when the tag
-                           is its own tile's, so a stale value can delay an
-                           abort but never cause one.
+best-error bus             carries a least error and a 4-bit tile tag, which
+                           is t mod 16 for tile t, counted from 0 after
+                           reset. It changes when a round's result reaches
+                           the select unit, to that round's tag and the
+                           tile's least error so far (all ones after a first
+                           round without a result). During a tile's first
+                           round it still carries the previous tile's tag,
+                           or tag 0 with all ones after reset. A lane
+                           compares only when the tag is its own tile's and
+                           otherwise against all ones, so a stale value can
+                           delay an abort but never cause one, and no
+                           candidate of a tile's first round can abort.
 winner buffers (two)       the select unit writes a tile's improving winners
                            into one buffer and the packer encodes from it;
                            the next tile uses the other. A buffer is written
-                           again only after the packer has released it.
-lane result register       written at the end of each pass 3 with a result.
-                           The select unit must finish reading a round winner
-                           within 80 cycles of the round's end, the shortest
-                           next round, whatever the footprints.
+                           again only after the packer has released it. A
+                           tile with no result is handed over with its buffer
+                           cleared.
+lane result register       written when ``res_done`` rises with ``res_hit``.
+                           The select unit must have the last word of a
+                           round winner on the lane's ``dump_data`` pins
+                           within 80 cycles of that lane's ``res_done``
+                           (the shortest next round), whatever the
+                           footprints.
 credit                     a tile's first round starts only while blocks in
                            the output FIFO plus tiles started and not packed
                            number fewer than 128. A block is taken off this
-                           count 7 cycles after its block word leaves the
-                           macro, once its credit has come back along the
-                           spine, so the count can be high but never low.
+                           count 7 cycles after the output FIFO issues the
+                           macro read of its block word (one cycle in the
+                           FIFO and one in each of the N/2 spine stages),
+                           so the count can be high but never low.
 =========================  ===================================================
 
 Lane ports
@@ -197,8 +243,14 @@ Descriptor loads. A load stores ``cand_live``, ``cand_index`` and
 ``cand_word`` as the lane's next descriptor. On ``tex_first`` the next
 descriptor becomes the running one and the next one is cleared, so a lane
 runs a candidate in a round only if it was loaded during the previous round
-(or before the first). A lane without a live descriptor reports
-``res_done`` with ``res_hit`` low and keeps its clock gates closed.
+(or before the first). A load on the same cycle as ``tex_first`` is kept as
+the new next descriptor, while the old next descriptor starts running. In
+the encoder the two never meet. The sequencer sends a round's first
+next-round load no earlier than the cycle after that round's ``tex_first``,
+and loads and texels pass the same spine stages, so at every lane the next
+round's loads arrive at least one cycle after the running round's
+``tex_first``. A lane without a live descriptor reports ``res_done`` with
+``res_hit`` low and keeps its clock gates closed.
 
 Texel stream. In a round the lane sees pass 1, pass 2 and pass 3, each
 texels 0 to T-1 in consecutive cycles, with exactly 16 idle cycles after

@@ -43,7 +43,9 @@ the descriptor loads, the round record that the sequencer sends at each
 round's start, the results and the read-out words. Going west, it carries
 the best error, the read-out address, the select unit's notice that a tile
 has gone to the packer, and the output FIFO's block credit. The select unit
-registers what it takes from the last stage before any of its own logic.
+registers the results and read-out words as they leave the last stage,
+before any of its own logic. Round records go straight into its round
+queue, whose entries are flops behind a write enable.
 
 Round schedule
 --------------
@@ -62,15 +64,56 @@ footprint  T      round (cycles)  required   bits per pixel
 6x6        36     140             144        3.56
 =========  =====  ==============  =========  ===============
 
-With L = N every tile takes one round. A 2560x1440 frame has 102,400 6x6
-blocks or 230,400 4x4 blocks. At 1.125 GHz these take 12.7 ms and 16.4 ms,
-so one encoder keeps up with 60 frames/s (16.7 ms a frame) in either
-footprint.
+With L = N every tile takes one round. A 2560x1440 frame has 102,480 6x6
+blocks (427 x 240) or 230,400 4x4 blocks. At 1.125 GHz these take 12.8 ms
+and 16.4 ms, so one encoder keeps up with 60 frames/s (16.7 ms a frame) in
+either footprint.
 
-A longer shortlist adds rounds: ``ceil(L / N)`` rounds per tile. Next-round
-descriptors are loaded from the first cycle of the running round, so the
-loads have the whole round (at least 80 cycles) for N loads and never delay
-the stream.
+A longer shortlist adds rounds: ``ceil(L / N)`` rounds per tile. The next
+round's descriptors are loaded while the running round streams, one a cycle,
+starting no earlier than the cycle after the running round's first texel.
+The N loads fit in any round and never delay the stream. How a load and
+``tex_first`` meet at a lane is given in :doc:`interface` (Lane ports).
+
+Round records and hand-over
+---------------------------
+
+When the sequencer starts a round it sends a round record east along the
+spine:
+
+=============  ====  ======================================================
+field          bits  meaning
+=============  ====  ======================================================
+tag            4     tile tag, t mod 16 for tile t, counted from 0 after
+                     reset
+first          1     the round is the tile's first
+last           1     the round is the tile's last
+x, y           32    tile coordinates, from the tile record
+footprint      3     footprint code
+=============  ====  ======================================================
+
+The select unit keeps the records in a two-entry round queue and pops the
+head when that round's reduced result arrives. Counted from the cycle in
+which the sequencer starts a round, the record is in the queue 8 cycles
+later and the result is registered at the select unit ``3T + 56`` cycles
+later, while the next round starts ``3T + 32`` cycles later at the earliest.
+The queue therefore never holds more than two records. For example, a 4x4
+round started in cycle 0 has its record queued in cycle 8, the next round's
+record in cycle 88 and its own result in cycle 104.
+
+The select unit takes a tile's coordinates and footprint from the record of
+its first round. After the last round, once the winner read-out has
+finished and the packer has taken the previous tile, it hands the tile to
+the packer and sends a hand-over notice west, which reaches the sequencer
+N/2 cycles later. The sequencer counts the tiles it has started and that
+have not yet been handed over, and starts a tile's first round only while
+that count is at most one. No more than two tiles are then ever between the
+sequencer and the packer, one for each winner buffer.
+
+The packer needs one cycle for each endpoint value, weight and channel
+selector of the block, plus 8. That is at most 67 cycles with the template
+tables (5x5, 59 values). It takes the tile from the select unit in the cycle
+in which it writes the header word, and writes the block word in the next.
 
 Lane
 ----
@@ -90,12 +133,13 @@ pass 3    infill, interpolation, squared error, 24-bit sum, early abort
 
 The error loop (accumulator, add and compare with the best error) is one
 cycle and sets the lane's critical path. Every other per-texel operation is
-pipelined. The result register holds a round's result until the end of the
-next pass 3 that has a result, and the select unit reads a winner within 80
-cycles of the round's end. Eighty cycles is the shortest round (4x4), so the
-deadline holds whatever footprint follows. The westmost lane pair is the
-worst case, and there the last word leaves the lane 32 cycles after
-``res_done``.
+pipelined. The result register is written when a round ends with a result
+and holds until the next round that has one. The select unit must therefore
+read a round winner out of its lane before the lane's next result can be
+written, which is never sooner than one 4x4 round after the lane's
+``res_done``, whatever footprint follows. The deadline is given in
+:doc:`interface` (Shared resources). The westmost lane pair is the worst
+case, and there the last word leaves the lane 32 cycles after ``res_done``.
 
 Memories
 --------
@@ -125,23 +169,34 @@ Reset. ``rst_n`` is synchronized by two flops with asynchronous assertion,
 the only flops without scan. The synchronized reset then passes exactly
 D = 3 register stages to every unit and every lane: a root stage, a unit
 stage in each spine stage or top unit, and a local stage, which in a lane is
-its input register. Every unit therefore leaves reset on the same cycle.
+its input register. Every unit therefore leaves reset on the same edge.
+Entry can differ by one edge between root copies, because the synchronizer
+clears as soon as ``rst_n`` falls, and a copy far from it may take the fall
+one edge later than a near one. Every unit is then in reset together for
+several cycles before the common release, so the skew only moves the last
+edges at which the ports can move a beat, as :doc:`interface` (Reset)
+states.
 
 The root stage has one flop for each lane pair column. Spine stage s takes
 copy s, and its unit stage drives the reset pins of its two lanes and its
 own local stage. The west units take the first copy and the east units the
 last. The root and unit stages carry the reset from the synchronizer at the
-west edge to the far column in two cycles, and each local stage resets only
-its own unit, so that no reset flop drives more than about 300 flops. The
-copies all have the same input, so they are marked ``keep`` to stop
-synthesis from merging them. All other flops are scan flops with a
-synchronous reset.
+west edge to the far column in two cycles. Data registers have no reset, so
+each local stage resets only its own unit's valid bits, counters and state.
+In the RTL that is fewer than 100 flops in every unit and in a lane (about
+80 in the lane), so no reset flop drives more than about 100 loads.
+The copies all have the same input, so they are marked ``keep`` to stop
+synthesis from merging them. All other flops are scan flops, and those that
+are reset take a synchronous reset.
 
 Scan. Every flop but the two synchronizer stages is a scan flop. Each lane
 has two chains, and the top has 2N chains, chain k running through its spine
 segment and then through lane k/2. All chains shift on ``scan_en`` at
 100 MHz. Clock gates are explicit ``clock_gate`` instances whose test enable
-is ``scan_en``.
+is ``scan_en``. Only registers that are written before they are read, in
+every use, sit behind a gate. Valid bits, counters and state registers are
+on the ungated clock, so a gate may stay closed through a reset, and a value
+that a gated register kept from scan shift is never read.
 
 Clock tree. The clock enters on the west edge at the spine's centre line.
 A trunk runs east along the spine, and each lane pair takes a tap to its two
@@ -154,16 +209,17 @@ registers are clocked within 30 ps of that mean.
 Timing budgets
 --------------
 
-===============  =======================  ===============================
-interface        budget outside           left inside (889 ps, 27 ps)
-===============  =======================  ===============================
-resolve input    578 ps                   284 ps to the first flop
-``rsv_ready``    578 ps                   284 ps from the flop
-block port       400 ps each way          462 ps
-lane ports       registered both sides    one flop-to-flop hop each way
-spine            registered every stage   one lane pitch (149 um) a cycle
-SRAM read        218 ps + 10%             read data goes straight to a flop
-===============  =======================  ===============================
+=================  =======================  =================================
+interface          budget outside           left inside (889 ps, 27 ps)
+=================  =======================  =================================
+resolve input      578 ps                   284 ps to the first flop
+``rsv_ready``      578 ps                   284 ps from the flop
+block port         400 ps each way          462 ps
+lane ports         registered both sides    one flop-to-flop hop each way
+spine              registered every stage   one lane pitch (149 um) a cycle
+reset root, unit   registered every stage   about 450 um a hop, 890 um in two
+SRAM read          218 ps + 10%             read data goes straight to a flop
+=================  =======================  =================================
 
 Floorplan
 ---------
@@ -206,8 +262,8 @@ share is corrected to 20,000. The lane came to about 58,000 cells and
 7,100 flops after its timing rework, because it keeps a projection, a
 channel byte and a partition bit per texel and holds the pass-3 context
 apart from the next round's pass 1. With that size the lane count stays at
-the lowest accepted value, N = 12, for about 745,000 placed cells in all,
-and the lane outline is near 145 x 97 um, which makes the die near
-898 x 290 um. The lane count is set within 12 to 16
-from the first synthesis's counts, and the counts by unit are kept in the
-runs record.
+the lowest accepted value, N = 12, for about 716,000 cells in all
+(12 x 58,000 + 20,000), and the lane outline is near 145 x 97 um, which
+makes the die near 898 x 290 um. The lane count is set within 12 to 16 from
+the first synthesis's counts, and the counts by unit are kept in the runs
+record.
