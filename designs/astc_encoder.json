@@ -73,7 +73,8 @@
       "+test=ready_high",
       "+test=backpressure",
       "+test=reset",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=lanes"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,15 +1,18 @@
 #!/usr/bin/env python3
 """Test vectors for the top-level and lane testbenches, from the model."""
 
+import contextlib
 import pathlib
 import random
 import sys
 
+import astc_model
 from astc_format import (FOOTPRINTS, GRIDS, color_range, row_legal,
                          weight_bits)
 from astc_model import (ERROR_MASK, KIND_CONFIG, KIND_HEADER, KIND_TEXELS,
-                        Descriptor, default_tables, evaluate, lane_hit,
-                        probe, resolve_stream)
+                        Descriptor, bitlen, default_tables, encode_tile,
+                        evaluate, lane_hit, pack_block, probe,
+                        resolve_stream)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -204,6 +207,101 @@ def case_reset_post(rng):
     return beats
 
 
+# Winners across the shortlist
+
+def prefix_winners(footprint, texels, tables):
+    """Shortlist indices that win the shortlist ending at themselves."""
+    tile = encode_tile(footprint, texels, 32, tables=tables)
+    winners = []
+    best = None
+    for candidate in tile.candidates:
+        if candidate.legal and (best is None or candidate.error < best):
+            best = candidate.error
+            winners.append(candidate.index)
+    return winners
+
+
+# Axis precision
+
+def coarse_normalize(vector):
+    """normalize() keeping two bits fewer whenever it rounds."""
+    largest = max(abs(component) for component in vector)
+    if largest == 0:
+        return [0, 0, 0, 0]
+    shift = bitlen(largest) - 14
+    if shift > 0:
+        return [(component + (1 << (shift + 1))) >> (shift + 2)
+                for component in vector]
+    return [component << -shift for component in vector]
+
+
+# evaluate() looks normalize() up in the model's module, so swapping it there
+# gives the coarse axis without a second copy of the lane arithmetic.
+@contextlib.contextmanager
+def coarse_axis():
+    exact = astc_model.normalize
+    astc_model.normalize = coarse_normalize
+    try:
+        yield
+    finally:
+        astc_model.normalize = exact
+
+
+def axis_sensitive(footprint, texels, word, index):
+    exact = evaluate(footprint, texels, word, index)
+    with coarse_axis():
+        coarse = evaluate(footprint, texels, word, index)
+    return (coarse.error != exact.error
+            or pack_block(coarse) != pack_block(exact))
+
+
+AXIS_TRIES = 2000
+
+
+def axis_tile(rng, footprint, index, tables):
+    """A tile won by one shortlist index whose block needs the full axis."""
+    seeds, templates = tables
+    for _ in range(AXIS_TRIES):
+        texels = make_tile(rng, footprint, rng.choice(STYLES))
+        words = probe(footprint, texels, index + 1, seeds, templates)
+        if axis_sensitive(footprint, texels, words[index], index) \
+                and index in prefix_winners(footprint, texels, tables):
+            return texels
+    return None
+
+
+LANE_POOL = 60
+
+
+def case_lanes(rng):
+    tables = default_tables()
+    beats = []
+    for footprint in range(5):
+        # Every template row once, with the full shortlist
+        beats.append(config_beat(footprint, 32))
+        beats += tile_beats(0, 40 + footprint,
+                            make_tile(rng, footprint, "edge"))
+
+        # A winner at as many shortlist indices as the pool gives, each with
+        # the shortlist ending at the winner
+        chosen = {}
+        for k in range(LANE_POOL):
+            texels = make_tile(rng, footprint, STYLES[k % len(STYLES)])
+            for index in prefix_winners(footprint, texels, tables):
+                chosen.setdefault(index, texels)
+        for index in sorted(chosen):
+            beats.append(config_beat(footprint, index + 1))
+            beats += tile_beats(1 + index, 40 + footprint, chosen[index])
+
+    # Axis precision, on the first dual-plane row of the second round
+    for footprint in (1, 2):
+        texels = axis_tile(rng, footprint, 15, tables)
+        if texels is not None:
+            beats.append(config_beat(footprint, 16))
+            beats += tile_beats(100, 40 + footprint, texels)
+    return beats
+
+
 TOP_CASES = {
     "workload": (case_workload, 101),
     "mixed": (case_mixed, 102),
@@ -212,6 +310,7 @@ TOP_CASES = {
     "long": (lambda rng: case_stream(rng, 200), 105),
     "malformed": (case_malformed, 106),
     "reset_post": (case_reset_post, 107),
+    "lanes": (case_lanes, 108),
 }
 
 
@@ -298,6 +397,9 @@ def lane_record(footprint, texels, word, index, tag, live, best_error,
     return words
 
 
+CEM_BIT = 1 << 17
+
+
 def lane_records():
     rng = random.Random(201)
     seeds, templates = default_tables()
@@ -356,6 +458,15 @@ def lane_records():
         records.append(lane_record(footprint, texels, word,
                                    rng.randrange(32), rng.randrange(16), 1,
                                    best, matches))
+
+    # Every template row again, with the CEM that the probe did not choose
+    for footprint in range(5):
+        for row in range(32):
+            texels = tile(footprint)
+            word = probe(footprint, texels, 32, seeds, templates)[row]
+            records.append(lane_record(footprint, texels, word ^ CEM_BIT, row,
+                                       rng.randrange(16), 1, ERROR_MASK,
+                                       rng.random() < 0.5))
     return records
 
 

@@ -256,6 +256,15 @@ module astc_encoder_tb;
     end
 
     // Reset monitor: both ports idle once the internal reset has acted
+    int first_ready_cycle = -1;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            first_ready_cycle <= -1;
+        else if (first_ready_cycle < 0 && rsv_ready)
+            first_ready_cycle <= cycles_since_release + 1;
+    end
+
     always @(posedge clk) begin
         if (!rst_n && cycles_in_reset >= RESET_ACTED) begin
             if (rsv_ready)
@@ -276,6 +285,8 @@ module astc_encoder_tb;
         rst_n = 1'b1;
     endtask
 
+    // rst_n rises half a cycle from the clock edges, so the synchronizer's two stages and the
+    // reset stages open the port on exactly the FIRST_TRANSFER edge, never earlier
     task automatic check_first_transfer();
         int limit;
         limit = 0;
@@ -285,6 +296,8 @@ module astc_encoder_tb;
         end
         if (first_accept_cycle < 0 || first_accept_cycle > FIRST_TRANSFER)
             fail($sformatf("first transfer %0d cycles after reset release, later than %0d", first_accept_cycle, FIRST_TRANSFER));
+        if (first_ready_cycle != FIRST_TRANSFER)
+            fail($sformatf("rsv_ready first high %0d cycles after reset release, expected %0d", first_ready_cycle, FIRST_TRANSFER));
     endtask
 
     task automatic wait_for_blocks(input int limit_cycles);
@@ -512,6 +525,7 @@ module astc_encoder_tb;
             "backpressure": run_backpressure();
             "reset": run_reset();
             "malformed": run_plain("malformed", 0, READY_HIGH);
+            "lanes": run_plain("lanes", 0, READY_HIGH);
             default: begin
                 fail($sformatf("unknown test %s", test));
                 finish_run();
