@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 export PYTHONDONTWRITEBYTECODE = 1
 
-.PHONY: all tables vectors model-test bench-lane bench-top bench xcheck early-lane early-top pictures ci clean
+.PHONY: all tables vectors model-test bench-lane bench-top bench xcheck early-lane early-top signoff signoff-lane signoff-top pictures ci clean
 
 all: ci
 
@@ -42,6 +42,23 @@ early-top: | $(TOP_SYNTH_NETLIST)
 	$(SIGNOFF) run signoff/astc_encoder.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/astc_encoder.early
 
 ci: model-test bench xcheck check-lane-floorplan early-lane early-top
+
+# Every level from its sources to GDS, then sign-off and the project's own
+# post-layout scripts. It takes hours and runs outside CI.
+SIGNOFF_RUN = $(SIGNOFF) run -D variant=$(FLOW_VARIANT) --record
+
+signoff: signoff-lane signoff-top
+
+signoff-lane: | $(LANE_RESULTS)/6_final.gds
+	$(SIGNOFF_RUN) signoff/astc_lane.toml --out build/signoff/astc_lane
+	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift.sh astc_lane
+	CLOCK_DESIGN=astc_lane FLOW_VARIANT=$(FLOW_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
+
+signoff-top: | $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds
+	$(SIGNOFF_RUN) signoff/astc_encoder.toml --out build/signoff/astc_encoder
+	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift.sh astc_encoder
+	FLOW_VARIANT=$(FLOW_VARIANT) scripts/flat_timing.sh
+	CLOCK_DESIGN=astc_encoder FLOW_VARIANT=$(FLOW_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
 
 # layout pictures for the runs record
 pictures: | $(LANE_PLACED_ODB) $(TOP_PLACED_ODB)

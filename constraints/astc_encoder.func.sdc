@@ -29,7 +29,14 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
 }
 
 # port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views of a level are written with no driver on the clock port,
+# since the driver's delay would count into every arc.
+if {[info exists ::env(TIMING_VIEWS)]} {
+    set driven [all_inputs -no_clocks]
+} else {
+    set driven [all_inputs]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -55,3 +62,9 @@ set_input_delay {*}$outside -max 400 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# rst_n is asserted asynchronously at the synchronizer and released through
+# its two stages, so it gets a one-period bound from the port in place of a
+# clocked check, and no removal check.
+set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -21,7 +21,14 @@ set_case_analysis 1 [get_ports scan_en]
 # port environment
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views of a level are written with no driver on the clock port,
+# since the driver's delay would count into every arc.
+if {[info exists ::env(TIMING_VIEWS)]} {
+    set driven [all_inputs -no_clocks]
+} else {
+    set driven [all_inputs]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
 set_load 4 $outputs
 
 # ports at 100 MHz
@@ -31,3 +38,9 @@ set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# rst_n is asserted asynchronously at the synchronizer and released through
+# its two stages, so it gets a one-period bound from the port in place of a
+# clocked check, and no removal check.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -17,7 +17,14 @@ set_case_analysis 1 [get_ports scan_en]
 # port environment
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views of a level are written with no driver on the clock port,
+# since the driver's delay would count into every arc.
+if {[info exists ::env(TIMING_VIEWS)]} {
+    set driven [all_inputs -no_clocks]
+} else {
+    set driven [all_inputs]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven
 set_load 4 $outputs
 
 # ports at 100 MHz

@@ -1,6 +1,7 @@
 # Physical flow for astc_lane and astc_encoder on OpenROAD-flow-scripts.
-# Each stage starts again from the database that the stage before it saved,
-# which is built first only when it is missing.
+# Each stage starts again from the database that the stage before it saved.
+# A stage's own result is built when it is missing, and only then are the
+# stages before it looked at, so a stage is never redone for its date.
 
 FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -29,8 +30,11 @@ TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 # Stage of the lane that the top reads as its abstract
 LANE_ABSTRACT_SOURCE ?= 6_final
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-abstract check-lane-floorplan
-.PHONY: top-synth top-floorplan top-place top-cts check-top-floorplan
+# $(call before,RESULT,PREVIOUS): PREVIOUS, but only while RESULT is missing
+before = $(if $(wildcard $(1)),,$(2))
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-gds lane-abstract check-lane-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds check-top-floorplan
 
 # lane
 LANE_SYNTH = $(ORFS_LANE) do-yosys-canonicalize do-yosys do-1_synth
@@ -44,34 +48,51 @@ $(LANE_RESULTS)/1_synth.odb:
 lane-floorplan: | $(LANE_RESULTS)/1_synth.odb
 	$(ORFS_LANE) do-floorplan
 
-$(LANE_RESULTS)/2_floorplan.odb: | $(LANE_RESULTS)/1_synth.odb
+$(LANE_RESULTS)/2_floorplan.odb: | $(call before,$(LANE_RESULTS)/2_floorplan.odb,$(LANE_RESULTS)/1_synth.odb)
 	$(ORFS_LANE) do-floorplan
 
 lane-place: | $(LANE_RESULTS)/2_floorplan.odb
 	$(ORFS_LANE) do-place
 
-$(LANE_PLACED_ODB): | $(LANE_RESULTS)/2_floorplan.odb
+$(LANE_PLACED_ODB): | $(call before,$(LANE_PLACED_ODB),$(LANE_RESULTS)/2_floorplan.odb)
 	$(ORFS_LANE) do-place
 
 lane-cts: | $(LANE_PLACED_ODB)
 	$(ORFS_LANE) do-cts
 
-$(LANE_RESULTS)/4_cts.odb: | $(LANE_PLACED_ODB)
+$(LANE_RESULTS)/4_cts.odb: | $(call before,$(LANE_RESULTS)/4_cts.odb,$(LANE_PLACED_ODB))
 	$(ORFS_LANE) do-cts
 
-$(LANE_RESULTS)/6_final.odb: | $(LANE_RESULTS)/4_cts.odb
-	$(ORFS_LANE) do-route do-finish
+lane-route: | $(LANE_RESULTS)/4_cts.odb
+	$(ORFS_LANE) do-route
 
-# One session for each corner, so that the fast view keeps its own
-# clock-to-output
+$(LANE_RESULTS)/5_route.odb: | $(call before,$(LANE_RESULTS)/5_route.odb,$(LANE_RESULTS)/4_cts.odb)
+	$(ORFS_LANE) do-route
+
+lane-final: | $(LANE_RESULTS)/5_route.odb
+	$(ORFS_LANE) do-finish
+
+$(LANE_RESULTS)/6_final.odb: | $(call before,$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/5_route.odb)
+	$(ORFS_LANE) do-finish
+
+lane-gds: | $(LANE_RESULTS)/6_final.odb
+	$(ORFS_LANE) do-gds
+
+$(LANE_RESULTS)/6_final.gds: | $(call before,$(LANE_RESULTS)/6_final.gds,$(LANE_RESULTS)/6_final.odb)
+	$(ORFS_LANE) do-gds
+
+# Lane views for the top: the abstract LEF and one Liberty view for each
+# corner, each written in a session of its own (flow/scripts/write_views.tcl)
 LANE_VIEWS = $(LANE_RESULTS)/astc_lane.lef
-LANE_ABSTRACT = $(ORFS_LANE) do-generate_abstract ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) CORNERS=slow && \
-	$(ORFS_LANE) do-generate_abstract ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) CORNERS=fast
+LANE_VIEW_CORNERS = slow fast typ
+LANE_ABSTRACT = $(foreach corner,$(LANE_VIEW_CORNERS),$(ORFS_LANE) run CORNERS=$(corner) \
+	VIEW_SOURCE=$(LANE_ABSTRACT_SOURCE) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/write_views.tcl \
+	RUN_LOG_NAME_STEM=views_$(corner) &&) true
 
 lane-abstract: | $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
 	$(LANE_ABSTRACT)
 
-$(LANE_VIEWS): | $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
+$(LANE_VIEWS): | $(call before,$(LANE_VIEWS),$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb)
 	$(LANE_ABSTRACT)
 
 check-lane-floorplan: | $(LANE_PLACED_ODB)
@@ -88,17 +109,38 @@ $(TOP_SYNTH_NETLIST):
 top-floorplan: | $(TOP_SYNTH_NETLIST) $(LANE_VIEWS)
 	$(ORFS_TOP) do-1_synth do-floorplan
 
-$(TOP_RESULTS)/2_floorplan.odb: | $(TOP_SYNTH_NETLIST) $(LANE_VIEWS)
+$(TOP_RESULTS)/2_floorplan.odb: | $(call before,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_SYNTH_NETLIST) $(LANE_VIEWS))
 	$(ORFS_TOP) do-1_synth do-floorplan
 
 top-place: | $(TOP_RESULTS)/2_floorplan.odb
 	$(ORFS_TOP) do-place
 
-$(TOP_PLACED_ODB): | $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_PLACED_ODB): | $(call before,$(TOP_PLACED_ODB),$(TOP_RESULTS)/2_floorplan.odb)
 	$(ORFS_TOP) do-place
 
 top-cts: | $(TOP_PLACED_ODB)
 	$(ORFS_TOP) do-cts
+
+$(TOP_RESULTS)/4_cts.odb: | $(call before,$(TOP_RESULTS)/4_cts.odb,$(TOP_PLACED_ODB))
+	$(ORFS_TOP) do-cts
+
+top-route: | $(TOP_RESULTS)/4_cts.odb
+	$(ORFS_TOP) do-route
+
+$(TOP_RESULTS)/5_route.odb: | $(call before,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/4_cts.odb)
+	$(ORFS_TOP) do-route
+
+top-final: | $(TOP_RESULTS)/5_route.odb
+	$(ORFS_TOP) do-finish
+
+$(TOP_RESULTS)/6_final.odb: | $(call before,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/5_route.odb)
+	$(ORFS_TOP) do-finish
+
+top-gds: | $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds
+	$(ORFS_TOP) do-gds
+
+$(TOP_RESULTS)/6_final.gds: | $(call before,$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds)
+	$(ORFS_TOP) do-gds
 
 check-top-floorplan: | $(TOP_PLACED_ODB)
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

@@ -392,7 +392,7 @@ if {$design eq "astc_lane"} {
     pins_on $sides blk_* east $spine_bottom $spine_top
     pins_on $sides scan_* {west east} $spine_bottom $spine_top
 
-    # chain k: its spine flops, then lane k/2 from scan_in[k%2] to scan_out[k%2], then scan_out[k]
+    # chain k: its spine flops, then lane k/2 from scan_in[k%2] to scan_out[k%2], then one flop and scan_out[k]
     set chain_faults {}
     set lengths {}
     for {set k 0} {$k < 2 * $lane_count} {incr k} {
@@ -404,9 +404,9 @@ if {$design eq "astc_lane"} {
             lappend chain_faults "chain $k ends on $end"
             continue
         }
-        set out [scan_loads [[$lane findITerm "scan_out\[[expr {$k % 2}]\]"] getNet]]
-        if {$out ne [list [list port "scan_out\[$k\]"]]} {
-            lappend chain_faults "chain $k leaves [$lane getName] to $out"
+        lassign [follow [[$lane findITerm "scan_out\[[expr {$k % 2}]\]"] getNet]] tail end
+        if {$tail != 1 || $end ne [list port "scan_out\[$k\]"]} {
+            lappend chain_faults "chain $k leaves [$lane getName] through $tail flops to $end"
         }
     }
     set covered [llength [lsearch -all [dict values $scan_flops] 1]]

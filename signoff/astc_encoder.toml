@@ -3,10 +3,14 @@ include = "signoff/astc_encoder.limits.toml"
 design = "designs/astc_encoder.json"
 patience = 4
 
+# flow variant whose results are judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/astc_encoder/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/astc_encoder/base/6_final.odb"
-gds = "build/flow/results/asap7/astc_encoder/base/6_final.gds"
+synth = "build/flow/results/asap7/astc_encoder/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/astc_encoder/$variant/6_final.odb"
+gds = "build/flow/results/asap7/astc_encoder/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,3 +42,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# coverage
+[[coverage.exclude]]
+module = "probe"
+text = ["seed_table", "template_row"]
+reason = "the probe calls the table functions only from its rank count at elaboration, so no simulation enters them, and the writer's own calls are covered"
+
+[[coverage.exclude]]
+module = "probe_seed_score"
+text = ["seed_table", "template_row"]
+reason = "the seed patterns are built from the seed table at elaboration and template_row is not called here"
+
+[[coverage.exclude]]
+module = "probe_writer"
+text = ["default: template_row"]
+reason = "configuration beats with a reserved footprint code are dropped at the resolve port, so the writer never sees a code above 4"
+
+[[coverage.exclude]]
+module = "lane_color"
+text = ["5'b1_0001"]
+reason = "no template row has color range 4 with either endpoint mode, so no lane at the top quantizes to 6 levels; the lane testbench covers it"
+
+[[coverage.exclude]]
+module = "lane_error"
+text = ["{3'd4, 3'd2}", "{3'd5, 3'd2}"]
+reason = "no template row has a weight grid two points wide or high; the lane testbench covers these"
+
+[[coverage.exclude]]
+module = "lane_modes"
+text = ["default: weight_shape", "5'b000_10", "5'b000_11", "5'b001_10", "5'b001_11", "5'b010_11"]
+reason = "the probe writes only template rows, which use none of these grid codes for their footprints and no weight range above 11; the lane testbench covers them"
+
+[[coverage.exclude]]
+module = "packer_block_mode"
+text = ["5'b000_11", "5'b001_10", "5'b001_11", "5'b010_11", "default: {grid_width"]
+reason = "the packer sees only template rows, which use none of these grid codes, and footprint codes above 4 are dropped at the resolve port"
+
+[[coverage.exclude]]
+module = "packer"
+text = ["5'd0: range_shape"]
+reason = "no template row has 2 levels for its weights or its colors"
+
+[[coverage.exclude]]
+module = "select"
+text = ["end else if (round_is_first) begin", "clear ? 32'd0 :"]
+reason = "the probe writes only legal descriptors and a tile's first round compares against all ones, so the first round always has a result and every tile has a winner"
+
+[[coverage.exclude]]
+module = "sequencer"
+text = ["if (header_grant)"]
+reason = "the header read is for the tile after the one streaming, which is always in the other tile bank, so a stream read never holds it off"

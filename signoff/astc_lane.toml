@@ -2,10 +2,14 @@
 include = "signoff/astc_lane.limits.toml"
 design = "designs/astc_lane.json"
 
+# flow variant whose results are judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/astc_lane/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/astc_lane/base/6_final.odb"
-gds = "build/flow/results/asap7/astc_lane/base/6_final.gds"
+synth = "build/flow/results/asap7/astc_lane/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/astc_lane/$variant/6_final.odb"
+gds = "build/flow/results/asap7/astc_lane/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -23,12 +23,14 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLD
 export SYNTH_BLACKBOXES = astc_lane
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(wildcard $(LANE_RESULTS)/astc_lane.lef)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(wildcard $(LANE_RESULTS)/6_final.gds)
 
 # corners
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_RESULTS)/astc_lane_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_RESULTS)/astc_lane_fast.lib)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_RESULTS)/astc_lane_typ.lib)
 export ASAP7_USE_VT = LVT RVT SLVT
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
 
@@ -61,7 +63,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
 
 # clock tree
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# The lanes are balanced by the clock tree paths in their Liberty views.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -insertion_delay
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_post.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -19,6 +19,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# typical corner, for the timing views alone
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export ASAP7_USE_VT = LVT RVT SLVT
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
 

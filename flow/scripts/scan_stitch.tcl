@@ -2,7 +2,8 @@
 #
 # A lane gets two chains, west half and east half. The top gets two chains
 # for each lane: chain k runs through its own slice of the spine flops, then
-# through lane k/2 from scan_in[k%2] to scan_out[k%2], and out on scan_out[k].
+# through lane k/2 from scan_in[k%2] to scan_out[k%2], and through one last
+# flop beside the lane out on scan_out[k].
 # SDFH has only QN, so every stage inverts the shifted data.
 
 set block [ord::get_db_block]
@@ -161,6 +162,7 @@ if {[llength $lanes] == 0} {
     if {[lindex $lanes 0 0] != 0 || [lindex $lanes end 0] != $lane_count - 1} {
         error "lane indices are not 0 to [expr {$lane_count - 1}]"
     }
+    set stage_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
     set chain_index 0
     foreach slice [slices $flops [expr {2 * $lane_count}]] {
         set lane [lindex $lanes [expr {$chain_index / 2}] 1]
@@ -170,8 +172,20 @@ if {[llength $lanes] == 0} {
         detach_tie $lane_input
         $lane_input connect $last
         set lane_output [output_net $block [$lane findITerm "scan_out\[$lane_chain\]"]]
-        drive_port $block "scan_out\[$chain_index\]" $lane_output
-        puts "Scan chain $chain_index: [llength $slice] spine flops, then [$lane getName] chain $lane_chain"
+
+        # A lane's chain ends up to half the die away from its port, more
+        # than the 400 ps output budget allows, so one more scan flop beside
+        # the lane ends the chain.
+        set stage [odb::dbInst_create $block $stage_master "scan_out_stage_$chain_index"]
+        [$stage findITerm CLK] connect [[$lane findITerm clk] getNet]
+        [$stage findITerm SE] connect [port_net $block scan_en]
+        [$stage findITerm SI] connect $lane_output
+        [$stage findITerm D] connect $lane_output
+        set pin_box [[$lane findITerm "scan_out\[$lane_chain\]"] getBBox]
+        $stage setLocation [$pin_box xMin] [$pin_box yMin]
+        $stage setPlacementStatus PLACED
+        drive_port $block "scan_out\[$chain_index\]" [output_net $block [$stage findITerm QN]]
+        puts "Scan chain $chain_index: [llength $slice] spine flops, then [$lane getName] chain $lane_chain, then [$stage getName]"
         incr chain_index
     }
 }
