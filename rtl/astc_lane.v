@@ -344,7 +344,7 @@ module astc_lane (
         .products          (moment_products),
         .project_next      (p2_valid[9]),
         .project_partition (p2_partition[9]),
-        .project_texel     (p2_late[10]),
+        .project_texel     (p2_late[9]),
         .busy              (axis_busy),
         .projection        (projection)
     );
@@ -483,6 +483,7 @@ module astc_lane (
     reg [2:0]  hold_block_height;
     reg [2:0]  hold_grid_width;
     reg [2:0]  hold_grid_height;
+    reg [3:0]  hold_second_plane;
 
     always @(posedge clk) begin
         if (reset)
@@ -505,6 +506,7 @@ module astc_lane (
             hold_block_height <= block_height;
             hold_grid_width <= grid_width;
             hold_grid_height <= grid_height;
+            hold_second_plane <= run_word[18] ? 4'b0001 << run_word[20:19] : 4'b0000;
         end
     end
 
@@ -539,7 +541,7 @@ module astc_lane (
         .two_partitions           (hold_two_partitions),
         .cem_rgba                 (hold_cem_rgba),
         .dual                     (hold_dual),
-        .channel                  (hold_channel),
+        .second_plane             (hold_second_plane),
         .block_width              (hold_block_width),
         .block_height             (hold_block_height),
         .grid_width               (hold_grid_width),

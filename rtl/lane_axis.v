@@ -1,8 +1,10 @@
 // Principal axes of both partitions in gap 1, and the texel projections of pass 2.
 // Four dot units do every product: the scatter entries first, four a cycle,
-// then three power-iteration steps per partition, two matrix rows a cycle,
-// with the partitions interleaved so that one issues rows while the other's
-// are summed and normalized. In pass 2 the first pair projects a texel a cycle.
+// then three power-iteration steps per partition. Each unit owns one matrix
+// row and takes two cycles for it, columns 0 and 1 and then columns 2 and 3
+// added to its own sum, with the partitions interleaved so that one issues
+// rows while the other's are summed and normalized. In pass 2 the first pair
+// projects a texel a cycle.
 module lane_axis (
     input  wire         clk,
     input  wire         reset,
@@ -60,25 +62,51 @@ module lane_axis (
         endcase
     endfunction
 
-    // Scatter entry of dot unit k in issue phase i
+    // Scatter entry of dot unit k in issue phase i, and its partition. Every
+    // slot s reads unit s mod 4. The second partition's entries 6 to 9 go to
+    // units 2, 3, 0, 1 for that, and unit 0 takes entry 8 first and entry 0
+    // last, so that no unit starts on a diagonal entry.
     function automatic [3:0] issue_entry(input integer unit, input integer phase);
         case (phase)
-            0: issue_entry = 4'(unit);
+            0: issue_entry = (unit == 0) ? 4'd8 : 4'(unit);
             1: issue_entry = 4'(4 + unit);
-            2: issue_entry = (unit < 2) ? 4'(8 + unit) : 4'((unit + 2) % 4);
+            2: issue_entry = (unit == 0) ? 4'd0 : (unit == 1) ? 4'd9 : 4'((unit + 2) % 4);
             3: issue_entry = 4'(2 + unit);
-            default: issue_entry = 4'(6 + unit);
+            default: issue_entry = 4'(6 + (unit + 2) % 4);
+        endcase
+    endfunction
+
+    function automatic integer issue_partition(input integer unit, input integer phase);
+        issue_partition = (phase > 2 || (phase == 2 && unit >= 2)) ? 1 : 0;
+    endfunction
+
+    // Phase at whose end scatter slot s is first written, a cycle after its
+    // entry reaches the row registers
+    function automatic integer slot_phase(input integer slot);
+        case (slot)
+            1, 2, 3, 8: slot_phase = 2;
+            4, 5, 6, 7: slot_phase = 3;
+            0, 9, 10, 11: slot_phase = 4;
+            default: slot_phase = 5;
         endcase
     endfunction
 
     // Sequence
     // step[i] is high in phase i, phase 0 being the cycle after start:
     //
-    //   phase  dot units                  sums   scale        start  normalize
-    //   0-4    scatter, first partition   1-5    4-5          6      7
-    //          then second                       6-7          8      9
-    //   8-19   matrix rows, two a cycle,  9-20                       11 to 21, odd
-    //          partitions in turn
+    //   phase  work
+    //   0-4    dot units on the scatter entries, the first partition's in
+    //          phases 0-2 and the second's in 2-4. Totals reach the row
+    //          registers a cycle later and their slots a cycle after that.
+    //   4, 5   first partition: measure k, then shift and find the start
+    //          column
+    //   6, 7   second partition: the same
+    //   6, 8   start column of each partition into the row registers
+    //   7, 9   normalize the start columns
+    //   8-19   matrix rows, each partition's step taking two cycles
+    //          (columns 0-1, then 2-3) and the partitions in turn. A
+    //          partition's rows land in an even phase, 10 to 20, and are
+    //          normalized in the odd phase after it.
     //
     // The second partition's axis is written at the end of phase 21.
     reg [21:0] step;
@@ -107,76 +135,44 @@ module lane_axis (
 
     assign busy = running || project_issue || project_stage;
 
-    // Sum controls
-    reg matrix_sum;
-    reg sum_rows_high;
-
-    always @(posedge clk) begin
-        if (reset)
-            matrix_sum <= 1'b0;
-        else
-            matrix_sum <= |step[19:8];
-        sum_rows_high <= step[9] || step[11] || step[13] || step[15] || step[17] || step[19];
-    end
-
-    // Operand selects
-    // The selects are one-hot and decoded a cycle ahead, so that every operand
-    // multiplexer is a single AND-OR level. A scatter entry with an unused
-    // channel gets zero operands, and so a zero total. The first pair's vector
-    // select also covers projections, which never overlap gap 1.
+    // Accumulate selects
+    // The row of an unused channel is zero whatever a unit adds, so each
+    // unit's select carries its own channel's bit, which keeps the four apart
+    // as flops and each one's fanout within its unit.
     wire matrix_next = |step[18:7];
     wire partition_next = step[9] || step[10] || step[13] || step[14] || step[17] || step[18];
-    wire high_next = step[8] || step[10] || step[12] || step[14] || step[16] || step[18];
+    wire second_next = step[8] || step[10] || step[12] || step[14] || step[16] || step[18];
     wire [4:0] issue_next = {step[3:0], start};
-    reg [4:0] pick_scatter [0:3];
-    reg [3:0] pick_rows;
-    reg [1:0] pick_vector [0:1];
-    reg       pick_texel;
-    wire [4:0] scatter_next [0:3];
+    reg        pick_accumulate [0:3];
 
     genvar unit_index;
-    genvar phase_index;
     generate
         for (unit_index = 0; unit_index < 4; unit_index = unit_index + 1) begin : g_pick_unit
-            for (phase_index = 0; phase_index < 5; phase_index = phase_index + 1) begin : g_pick_phase
-                localparam [3:0] ISSUE_PAIR = pair_of(issue_entry(unit_index, phase_index));
-                assign scatter_next[unit_index][phase_index] = issue_next[phase_index] && active[ISSUE_PAIR[3:2]] && active[ISSUE_PAIR[1:0]];
-            end
-
             always @(posedge clk) begin
                 if (reset)
-                    pick_scatter[unit_index] <= 5'd0;
+                    pick_accumulate[unit_index] <= 1'b0;
                 else
-                    pick_scatter[unit_index] <= scatter_next[unit_index];
+                    pick_accumulate[unit_index] <= matrix_next && second_next && active[unit_index];
             end
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (reset) begin
-            pick_rows <= 4'd0;
-            pick_vector[0] <= 2'd0;
-            pick_vector[1] <= 2'd0;
-            pick_texel <= 1'b0;
-        end else begin
-            pick_rows <= {matrix_next && partition_next && high_next,
-                          matrix_next && partition_next && !high_next,
-                          matrix_next && !partition_next && high_next,
-                          matrix_next && !partition_next && !high_next};
-            pick_vector[0] <= {(matrix_next && partition_next) || (project_next && project_partition),
-                               (matrix_next && !partition_next) || (project_next && !project_partition)};
-            pick_vector[1] <= {matrix_next && partition_next, matrix_next && !partition_next};
-            pick_texel <= project_next;
-        end
-    end
-
-    // Scaled matrices and vectors
+    // Scaled matrices and operand registers
+    // Every operand is registered a cycle ahead, except in the first scatter
+    // phase, whose moments are only final at its start. So each unit's first
+    // operands are wired straight from the moments, and the registers hold
+    // every later operand XOR those, which keeps a select out of the dot
+    // units' inputs. The moments hold still until the next round's pass 1. A
+    // multiplicand register holds slots 0 to 2, since slot 3 always repeats
+    // slot 1, and a multiplier register the Booth digits of the four windows.
     wire [15:0] scaled [0:1][0:9];
-    wire [16:0] vector [0:1][0:3];
+    reg  [47:0] multiplicand [0:3];
+    reg  [47:0] multiplier [0:3];
+    reg  [13:0] addend [0:3];
 
     // Dot unit operands
     reg  [63:0] dot_a [0:3];
-    reg  [35:0] dot_b [0:3];
+    reg  [47:0] dot_b [0:3];
     reg  [13:0] dot_addend [0:3];
     wire [33:0] dot_sum [0:3];
     wire [33:0] dot_carry [0:3];
@@ -201,39 +197,38 @@ module lane_axis (
         end
     endgenerate
 
+    // Booth recoding of four 9-bit windows into {negative, two, one}, digit
+    // d of window w at bit 4w + d of each
+    function automatic [47:0] booth_digits(input [35:0] windows);
+        reg [2:0]  triple;
+        reg [15:0] one;
+        reg [15:0] two;
+        reg [15:0] negative;
+        integer    digit;
+        begin
+            for (digit = 0; digit < 16; digit = digit + 1) begin
+                triple = windows[9*(digit/4) + 2*(digit%4) +: 3];
+                one[digit] = triple[1] ^ triple[0];
+                two[digit] = (triple[2] & !triple[1] & !triple[0]) | (!triple[2] & triple[1] & triple[0]);
+                negative[digit] = triple[2];
+            end
+            booth_digits = {negative, two, one};
+        end
+    endfunction
+
     integer k;
-    integer c;
-    reg [1:0]  column;
-    reg [31:0] pair_a;
+    integer i;
+
+    // First operands, {addend, slots 0 to 2, multiplier digits}
+    reg [109:0] first_operands [0:3];
 
     always @* begin
         for (k = 0; k < 4; k = k + 1) begin
-            // Dot unit k takes entries k, k + 4, ... of one partition, then of the other
-            {dot_addend[k], dot_a[k], dot_b[k]} = ({114{pick_scatter[k][0]}} & scatter_operands[0][k])
-                                                | ({114{pick_scatter[k][1]}} & scatter_operands[0][4 + k])
-                                                | ({114{pick_scatter[k][2]}} & ((k < 2) ? scatter_operands[0][8 + k] : scatter_operands[1][(k + 2) % 4]))
-                                                | ({114{pick_scatter[k][3]}} & scatter_operands[1][2 + k])
-                                                | ({114{pick_scatter[k][4]}} & scatter_operands[1][6 + k]);
-
-            // Pair k / 2 takes rows k / 2 and k / 2 + 2, dot unit k two
-            // columns. A projection has the texel as multiplicand and the
-            // axis as multiplier.
-            for (c = 0; c < 2; c = c + 1) begin
-                column = {k[0], c[0]};
-                pair_a[16*c +: 16] = ({16{pick_rows[0]}} & scaled[0][entry_of(2'(k / 2), 2'(2 * (k % 2) + c))])
-                                   | ({16{pick_rows[1]}} & scaled[0][entry_of(2'(k / 2 + 2), 2'(2 * (k % 2) + c))])
-                                   | ({16{pick_rows[2]}} & scaled[1][entry_of(2'(k / 2), 2'(2 * (k % 2) + c))])
-                                   | ({16{pick_rows[3]}} & scaled[1][entry_of(2'(k / 2 + 2), 2'(2 * (k % 2) + c))]);
-                if (k < 2)
-                    pair_a[16*c +: 16] = pair_a[16*c +: 16] | ({16{pick_texel}} & {8'd0, project_texel[8*column +: 8]});
-                dot_b[k][9*c +: 9] = dot_b[k][9*c +: 9]
-                                   | ({9{pick_vector[k / 2][0]}} & vector[0][column][16:8])
-                                   | ({9{pick_vector[k / 2][1]}} & vector[1][column][16:8]);
-                dot_b[k][9*(c+2) +: 9] = dot_b[k][9*(c+2) +: 9]
-                                       | ({9{pick_vector[k / 2][0]}} & vector[0][column][8:0])
-                                       | ({9{pick_vector[k / 2][1]}} & vector[1][column][8:0]);
-            end
-            dot_a[k] = dot_a[k] | {pair_a, pair_a};
+            first_operands[k] = {scatter_operands[0][issue_entry(k, 0)][113:100],
+                                 scatter_operands[0][issue_entry(k, 0)][83:36],
+                                 booth_digits(scatter_operands[0][issue_entry(k, 0)][35:0])};
+            {dot_addend[k], dot_a[k][47:0], dot_b[k]} = {addend[k], multiplicand[k], multiplier[k]} ^ first_operands[k];
+            dot_a[k][63:48] = dot_a[k][31:16];
         end
     end
 
@@ -241,110 +236,54 @@ module lane_axis (
     generate
         for (unit = 0; unit < 4; unit = unit + 1) begin : g_dot
             lane_dot u_dot (
-                .clk    (gap_clk),
-                .a      (dot_a[unit]),
-                .b      (dot_b[unit]),
-                .addend (dot_addend[unit]),
-                .sum    (dot_sum[unit]),
-                .carry  (dot_carry[unit])
+                .clk        (gap_clk),
+                .a          (dot_a[unit]),
+                .one        (dot_b[unit][15:0]),
+                .two        (dot_b[unit][31:16]),
+                .negative   (dot_b[unit][47:32]),
+                .addend     (dot_addend[unit]),
+                .accumulate (pick_accumulate[unit]),
+                .sum        (dot_sum[unit]),
+                .carry      (dot_carry[unit])
             );
         end
     endgenerate
 
     // Sums
-    // A scatter entry is one dot unit's total. A pair of dot units gives a
-    // matrix row, which is also kept negated, or a projection.
-    wire [27:0] unit_total [0:3];
-    wire [33:0] pair_total [0:1];
-    wire [33:0] pair_negated [0:1];
+    // A unit's total is a scatter entry or, after its second cycle, a whole
+    // matrix row, which is also negated for its magnitude. The first pair's
+    // totals add up to a projection.
+    wire [33:0] unit_total [0:3];
+    wire [33:0] unit_negated [0:3];
 
-    genvar pair_index;
     generate
         for (unit = 0; unit < 4; unit = unit + 1) begin : g_unit_total
-            assign unit_total[unit] = dot_sum[unit][27:0] + dot_carry[unit][27:0];
-        end
+            // -(sum + carry) as ~sum + ~carry + 2, with the constant folded
+            // into one carry-save level
+            wire [33:0] inverse_sum = ~dot_sum[unit];
+            wire [33:0] inverse_carry = ~dot_carry[unit];
+            wire [33:0] negated_sum = inverse_sum ^ inverse_carry ^ 34'd2;
+            wire [33:0] negated_carry = {(inverse_sum[32:0] & inverse_carry[32:0]) | ((inverse_sum[32:0] | inverse_carry[32:0]) & 33'd2), 1'b0};
 
-        for (pair_index = 0; pair_index < 2; pair_index = pair_index + 1) begin : g_pair
-            wire [33:0] row_sum;
-            wire [33:0] row_carry;
-
-            lane_csa_tree #(
-                .ROWS  (4),
-                .WIDTH (34)
-            ) u_row (
-                .rows  ({dot_carry[2*pair_index+1], dot_sum[2*pair_index+1], dot_carry[2*pair_index], dot_sum[2*pair_index]}),
-                .sum   (row_sum),
-                .carry (row_carry)
-            );
-
-            assign pair_total[pair_index] = row_sum + row_carry;
-            assign pair_negated[pair_index] = ~row_sum + ~row_carry + 34'd2;
+            assign unit_total[unit] = dot_sum[unit] + dot_carry[unit];
+            assign unit_negated[unit] = negated_sum + negated_carry;
         end
     endgenerate
 
-    // Scatter entries
-    // The second partition's entries 0 to 5 land while the first partition is
-    // still being scaled, so they take spare slots 10 to 15. Its entries 6 to
-    // 9 land after that, in slots 6 to 9.
-    wire [27:0] scatter [0:15];
-    wire [27:0] scatter_result [0:3];
+    wire [24:0] projection_sum;
+    wire [24:0] projection_carry;
 
-    genvar slot_index;
-    generate
-        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin : g_scatter
-            assign scatter_result[slot_index] = unit_total[slot_index];
-        end
+    lane_csa_tree #(
+        .ROWS  (4),
+        .WIDTH (25)
+    ) u_projection_tree (
+        .rows  ({dot_carry[1][24:0], dot_sum[1][24:0], dot_carry[0][24:0], dot_sum[0][24:0]}),
+        .sum   (projection_sum),
+        .carry (projection_carry)
+    );
 
-        // Slot s takes dot unit s mod 4, and slots 6 to 9 take s - 6 in phase 5
-        for (slot_index = 0; slot_index < 16; slot_index = slot_index + 1) begin : g_scatter_slot
-            localparam FIRST_PHASE = (slot_index < 8) ? slot_index / 4 + 1 : (slot_index < 12) ? 3 : 4;
-            localparam SECOND = slot_index >= 6 && slot_index <= 9;
-            wire       second = SECOND && step[5];
-            wire       slot_clk;
-            reg [27:0] entry_value;
-
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (live && (step[FIRST_PHASE] || second)),
-                .test_enable (scan_en),
-                .gated_clk   (slot_clk)
-            );
-
-            always @(posedge slot_clk) begin
-                entry_value <= second ? scatter_result[(slot_index + 2) % 4] : scatter_result[slot_index % 4];
-            end
-
-            assign scatter[slot_index] = entry_value;
-        end
-    endgenerate
-
-    // Matrix rows and magnitudes
-    reg  [32:0] row_value_low [0:1];
-    reg  [32:0] row_value_high [0:1];
-    wire [32:0] row_value [0:3];
-    reg  [31:0] negated_low [0:1];
-    reg  [31:0] negated_high [0:1];
-    wire [31:0] negated [0:3];
-    wire [31:0] magnitude [0:3];
-    wire [31:0] row_magnitude = magnitude[0] | magnitude[1] | magnitude[2] | magnitude[3];
     reg  [24:0] projection_value;
-    wire        rows_low_clk;
-    wire        rows_high_clk;
     wire        projection_clk;
-
-    clock_gate u_rows_low_gate (
-        .clk         (clk),
-        .enable      (live && matrix_sum && !sum_rows_high),
-        .test_enable (scan_en),
-        .gated_clk   (rows_low_clk)
-    );
-
-    clock_gate u_rows_high_gate (
-        .clk         (clk),
-        .enable      (live && matrix_sum && sum_rows_high),
-        .test_enable (scan_en),
-        .gated_clk   (rows_high_clk)
-    );
 
     clock_gate u_projection_gate (
         .clk         (clk),
@@ -353,43 +292,65 @@ module lane_axis (
         .gated_clk   (projection_clk)
     );
 
-    always @(posedge rows_low_clk) begin
-        row_value_low[0] <= pair_total[0][32:0];
-        row_value_low[1] <= pair_total[1][32:0];
-        negated_low[0] <= pair_negated[0][31:0];
-        negated_low[1] <= pair_negated[1][31:0];
-    end
-
-    always @(posedge rows_high_clk) begin
-        row_value_high[0] <= pair_total[0][32:0];
-        row_value_high[1] <= pair_total[1][32:0];
-        negated_high[0] <= pair_negated[0][31:0];
-        negated_high[1] <= pair_negated[1][31:0];
-    end
-
-    assign row_value[0] = row_value_low[0];
-    assign row_value[1] = row_value_low[1];
-    assign row_value[2] = row_value_high[0];
-    assign row_value[3] = row_value_high[1];
-    assign negated[0] = negated_low[0];
-    assign negated[1] = negated_low[1];
-    assign negated[2] = negated_high[0];
-    assign negated[3] = negated_high[1];
-
-    // Both signs of each row are kept, so the magnitude select waits for the
-    // normalize stage instead of lengthening the row sum.
-    genvar row_index;
-    generate
-        for (row_index = 0; row_index < 4; row_index = row_index + 1) begin : g_magnitude
-            assign magnitude[row_index] = row_value[row_index][32] ? negated[row_index] : row_value[row_index][31:0];
-        end
-    endgenerate
-
     always @(posedge projection_clk) begin
-        projection_value <= pair_total[0][24:0];
+        projection_value <= projection_sum + projection_carry;
     end
 
     assign projection = projection_value;
+
+    // Matrix rows and their largest magnitude
+    // A partition's four rows land together, in the even phases 10 to 20.
+    // The row stage also takes their magnitudes and ORs them, which is all
+    // the normalize stage needs to find the length. In phases 6 and 8 the
+    // same registers take the start column, so the normalize stage always
+    // reads them, and in phases 1 to 5 the scatter entries.
+    reg  [32:0] row_value [0:3];
+    reg  [31:0] row_magnitude;
+    reg  [31:0] magnitude_or;
+    wire        rows_clk;
+
+    clock_gate u_rows_gate (
+        .clk         (clk),
+        .enable      (live && (|step[6:1] || step[8] || step[10] || step[12] || step[14] || step[16] || step[18] || step[20])),
+        .test_enable (scan_en),
+        .gated_clk   (rows_clk)
+    );
+
+    always @* begin
+        magnitude_or = 32'd0;
+        for (k = 0; k < 4; k = k + 1)
+            magnitude_or = magnitude_or | (unit_total[k][32] ? unit_negated[k][31:0] : unit_total[k][31:0]);
+    end
+
+    // Scatter entries
+    // A unit's total goes through the row registers into its slot. The second
+    // partition's entries 0 to 5 land while the first partition is still
+    // being scaled, so they take spare slots 10 to 15. Its entries 6 to 9
+    // land after that, in slots 6 to 9.
+    wire [27:0] scatter [0:15];
+
+    genvar slot_index;
+    generate
+        for (slot_index = 0; slot_index < 16; slot_index = slot_index + 1) begin : g_scatter_slot
+            localparam FIRST_PHASE = slot_phase(slot_index);
+            localparam SECOND = slot_index >= 6 && slot_index <= 9;
+            wire       slot_clk;
+            reg [27:0] entry_value;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (live && (step[FIRST_PHASE] || (SECOND && step[6]))),
+                .test_enable (scan_en),
+                .gated_clk   (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                entry_value <= row_value[slot_index % 4][27:0];
+            end
+
+            assign scatter[slot_index] = entry_value;
+        end
+    endgenerate
 
     // Scale: k, then S = M >>> k
     wire        scale_second = step[6] || step[7];
@@ -397,18 +358,29 @@ module lane_axis (
     wire        scale_shift_first = step[5];
     wire        scale_shift_second = step[7];
     wire [27:0] scale_input [0:9];
+    wire [27:0] measure_input [0:9];
     reg  [26:0] scale_or;
     reg  [3:0]  scale_shift;
     wire        measure_clk;
 
+    // An entry with an unused channel reads as zero. Each partition's last
+    // entries are still in the row registers when their scale is measured,
+    // so the measure reads those there.
     genvar e;
     generate
         for (e = 0; e < 10; e = e + 1) begin : g_scale_input
+            localparam [3:0] PAIR = pair_of(e);
+            localparam LAST_FIRST = e == 0 || e == 9;
+            localparam LAST_SECOND = e >= 6;
+            wire used = active[PAIR[3:2]] && active[PAIR[1:0]];
+            wire in_rows = (LAST_FIRST && step[4]) || (LAST_SECOND && step[6]);
+
             if (e < 6) begin : g_spare
-                assign scale_input[e] = scale_second ? scatter[10+e] : scatter[e];
+                assign scale_input[e] = (scale_second ? scatter[10+e] : scatter[e]) & {28{used}};
             end else begin : g_shared
-                assign scale_input[e] = scatter[e];
+                assign scale_input[e] = scatter[e] & {28{used}};
             end
+            assign measure_input[e] = in_rows ? row_value[e % 4][27:0] & {28{used}} : scale_input[e];
         end
     endgenerate
 
@@ -418,7 +390,7 @@ module lane_axis (
     always @* begin
         scale_or = 27'd0;
         for (k = 0; k < 10; k = k + 1)
-            scale_or = scale_or | ((diagonal_entry(k) || !scale_input[k][27]) ? scale_input[k][26:0] : 27'(-scale_input[k]));
+            scale_or = scale_or | ((diagonal_entry(k) || !measure_input[k][27]) ? measure_input[k][26:0] : 27'(-measure_input[k]));
         scale_next = 4'd0;
         for (k = 15; k < 27; k = k + 1) begin
             if (scale_or[k])
@@ -438,7 +410,6 @@ module lane_axis (
     end
 
     genvar part_index;
-    genvar c_index;
     generate
         for (part_index = 0; part_index < 2; part_index = part_index + 1) begin : g_scaled
             wire       scaled_clk;
@@ -463,34 +434,53 @@ module lane_axis (
         end
     endgenerate
 
-    // Scaled diagonals
-    reg  [15:0] diagonal [0:3];
-    wire        diagonal_clk;
+    // Start column
+    // The first largest scaled diagonal is found in the shift cycle, since
+    // diagonals are never negative and so M >>> k compares as M with its low
+    // k bits cleared. The next cycle loads that column of the scaled matrix
+    // and its magnitude into the row registers.
+    wire        start_row = step[6] || step[8];
+    wire        start_partition = step[8];
+    wire [26:0] kept_bits = ~((27'd1 << scale_shift) - 27'd1);
+    reg  [26:0] diagonal [0:3];
+    reg  [5:0]  greater;
+    reg  [1:0]  first_largest;
+    reg  [1:0]  start_column;
+    reg  [15:0] entry_magnitude [0:9];
+    reg  [15:0] column_or [0:3];
+    reg  [15:0] start_value [0:3];
+    wire        start_clk;
+    integer j;
 
-    clock_gate u_diagonal_gate (
+    always @* begin
+        for (k = 0; k < 4; k = k + 1)
+            diagonal[k] = scale_input[entry_of(2'(k), 2'(k))][26:0] & kept_bits;
+        greater[0] = diagonal[1] > diagonal[0];
+        greater[1] = diagonal[2] > diagonal[0];
+        greater[2] = diagonal[3] > diagonal[0];
+        greater[3] = diagonal[2] > diagonal[1];
+        greater[4] = diagonal[3] > diagonal[1];
+        greater[5] = diagonal[3] > diagonal[2];
+        if (greater[2] && greater[4] && greater[5])
+            first_largest = 2'd3;
+        else if (greater[1] && greater[3] && !greater[5])
+            first_largest = 2'd2;
+        else if (greater[0] && !greater[3] && !greater[4])
+            first_largest = 2'd1;
+        else
+            first_largest = 2'd0;
+    end
+
+    clock_gate u_start_gate (
         .clk         (clk),
         .enable      (live && (scale_shift_first || scale_shift_second)),
         .test_enable (scan_en),
-        .gated_clk   (diagonal_clk)
+        .gated_clk   (start_clk)
     );
 
-    always @(posedge diagonal_clk) begin
-        for (k = 0; k < 4; k = k + 1)
-            diagonal[k] <= 16'($signed(scale_input[entry_of(2'(k), 2'(k))]) >>> scale_shift);
+    always @(posedge start_clk) begin
+        start_column <= first_largest;
     end
-
-    // Start column
-    // The normalize stage reads the chosen column from the scaled matrix.
-    wire        start_first = step[6];
-    wire        start_second = step[8];
-    wire        start_partition = step[8];
-    reg  [15:0] entry_magnitude [0:9];
-    reg  [15:0] column_or [0:3];
-    reg  [5:0]  greater;
-    reg  [1:0]  start_column;
-    reg  [1:0]  chosen_column;
-    reg  [15:0] chosen_magnitude;
-    integer j;
 
     always @* begin
         for (k = 0; k < 10; k = k + 1)
@@ -500,59 +490,32 @@ module lane_axis (
             for (k = 0; k < 4; k = k + 1)
                 column_or[j] = column_or[j] | entry_magnitude[entry_of(2'(k), 2'(j))];
         end
-        // First largest diagonal, all compares at once
-        greater[0] = diagonal[1] > diagonal[0];
-        greater[1] = diagonal[2] > diagonal[0];
-        greater[2] = diagonal[3] > diagonal[0];
-        greater[3] = diagonal[2] > diagonal[1];
-        greater[4] = diagonal[3] > diagonal[1];
-        greater[5] = diagonal[3] > diagonal[2];
-        if (greater[2] && greater[4] && greater[5])
-            start_column = 2'd3;
-        else if (greater[1] && greater[3] && !greater[5])
-            start_column = 2'd2;
-        else if (greater[0] && !greater[3] && !greater[4])
-            start_column = 2'd1;
-        else
-            start_column = 2'd0;
+        for (k = 0; k < 4; k = k + 1)
+            start_value[k] = scaled[start_partition][entry_of(2'(k), start_column)];
     end
 
-    wire start_clk;
-
-    clock_gate u_start_gate (
-        .clk         (clk),
-        .enable      (live && (start_first || start_second)),
-        .test_enable (scan_en),
-        .gated_clk   (start_clk)
-    );
-
-    always @(posedge start_clk) begin
-        chosen_column <= start_column;
-        chosen_magnitude <= column_or[start_column];
+    always @(posedge rows_clk) begin
+        for (k = 0; k < 4; k = k + 1)
+            row_value[k] <= start_row ? {{17{start_value[k][15]}}, start_value[k]} : unit_total[k][32:0];
+        row_magnitude <= start_row ? {16'd0, column_or[start_column]} : magnitude_or;
     end
 
     // Normalize
-    wire         normalize_start = step[7] || step[9];
-    wire         normalize_step = step[11] || step[13] || step[15] || step[17] || step[19] || step[21];
-    wire         normalize_partition = step[9] || step[13] || step[17] || step[21];
-    reg  [15:0]  start_value;
-    reg  [131:0] normalize_value;
-    reg  [31:0]  normalize_magnitude;
-    wire [67:0]  normalized;
-
-    always @* begin
-        for (k = 0; k < 4; k = k + 1) begin
-            start_value = scaled[normalize_partition][entry_of(2'(k), chosen_column)];
-            normalize_value[33*k +: 33] = normalize_start ? {{17{start_value[15]}}, start_value} : row_value[k];
-        end
-        normalize_magnitude = normalize_start ? {16'd0, chosen_magnitude} : row_magnitude;
-    end
+    wire        normalize_start = step[7] || step[9];
+    wire        normalize_step = step[11] || step[13] || step[15] || step[17] || step[19] || step[21];
+    wire        normalize_partition = step[9] || step[13] || step[17] || step[21];
+    wire [67:0] normalized;
 
     lane_normalize u_normalize (
-        .value     (normalize_value),
-        .magnitude (normalize_magnitude),
+        .value     ({row_value[3], row_value[2], row_value[1], row_value[0]}),
+        .magnitude (row_magnitude),
         .result    (normalized)
     );
+
+    // Vectors
+    // Each partition keeps its own, which pass 2 projects on.
+    wire        normalizing = normalize_start || normalize_step;
+    wire [67:0] vector [0:1];
 
     generate
         for (part_index = 0; part_index < 2; part_index = part_index + 1) begin : g_vector
@@ -561,7 +524,7 @@ module lane_axis (
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (live && (normalize_start || normalize_step) && normalize_partition == part_index),
+                .enable      (live && normalizing && normalize_partition == part_index),
                 .test_enable (scan_en),
                 .gated_clk   (vector_clk)
             );
@@ -570,10 +533,80 @@ module lane_axis (
                 vector_value <= normalized;
             end
 
-            for (c_index = 0; c_index < 4; c_index = c_index + 1) begin : g_view
-                assign vector[part_index][c_index] = vector_value[17*c_index +: 17];
-            end
+            assign vector[part_index] = vector_value;
         end
     endgenerate
+
+    // Operands for the next cycle
+    // A row's first half takes columns 0 and 1 of the vector being normalized
+    // now, and its second half columns 2 and 3 of the stored one. For a
+    // projection, unit 0 takes the texel's and the axis's columns 0 and 1 and
+    // unit 1 columns 2 and 3. The first texel of pass 2 meets the second
+    // partition's last step, so its axis may still be in the normalize stage.
+    function automatic [35:0] windows(input [67:0] value, input integer half);
+        windows = {value[17*(2*half+1) +: 9], value[17*(2*half) +: 9], value[17*(2*half+1) + 8 +: 9], value[17*(2*half) + 8 +: 9]};
+    endfunction
+
+    wire first_half_next = matrix_next && !second_next;
+    wire second_half_next = matrix_next && second_next;
+    wire axis_in_normalize = normalizing && normalize_partition == project_partition;
+    wire [67:0] stored_axis = project_partition ? vector[1] : vector[0];
+    wire [67:0] next_row_vector = partition_next ? vector[1] : vector[0];
+    wire [47:0] normalized_digits [0:1];
+    wire [47:0] stored_digits [0:1];
+    wire        operand_clk;
+    reg  [47:0] multiplicand_next [0:3];
+    reg  [47:0] multiplier_next [0:3];
+    reg  [13:0] addend_next [0:3];
+    reg  [15:0] entry_0;
+    reg  [15:0] entry_1;
+
+    assign normalized_digits[0] = booth_digits(windows(normalized, 0));
+    assign normalized_digits[1] = booth_digits(windows(normalized, 1));
+    assign stored_digits[0] = booth_digits(windows(stored_axis, 0));
+    assign stored_digits[1] = booth_digits(windows(stored_axis, 1));
+
+    always @* begin
+        for (k = 0; k < 4; k = k + 1) begin
+            {addend_next[k], multiplicand_next[k], multiplier_next[k]} = 110'd0;
+            for (i = 1; i < 5; i = i + 1) begin
+                {addend_next[k], multiplicand_next[k]} = {addend_next[k], multiplicand_next[k]}
+                                                       | ({62{issue_next[i]}} & {scatter_operands[issue_partition(k, i)][issue_entry(k, i)][113:100],
+                                                                                scatter_operands[issue_partition(k, i)][issue_entry(k, i)][83:36]});
+                multiplier_next[k] = multiplier_next[k]
+                                   | ({48{issue_next[i]}} & booth_digits(scatter_operands[issue_partition(k, i)][issue_entry(k, i)][35:0]));
+            end
+
+            // Matrix rows
+            entry_0 = scaled[partition_next][entry_of(2'(k), second_next ? 2'd2 : 2'd0)];
+            entry_1 = scaled[partition_next][entry_of(2'(k), second_next ? 2'd3 : 2'd1)];
+            multiplicand_next[k] = multiplicand_next[k] | ({48{matrix_next}} & {entry_0, entry_1, entry_0});
+            multiplier_next[k] = multiplier_next[k] | ({48{second_half_next}} & booth_digits(windows(next_row_vector, 1)));
+
+            // Projections
+            if (k < 2) begin
+                multiplicand_next[k] = multiplicand_next[k]
+                                     | ({48{project_next}} & {8'd0, project_texel[16*k +: 8], 8'd0, project_texel[16*k + 8 +: 8], 8'd0, project_texel[16*k +: 8]});
+                multiplier_next[k] = multiplier_next[k] | ({48{project_next && !axis_in_normalize}} & stored_digits[k]);
+            end
+
+            multiplier_next[k] = multiplier_next[k]
+                               | ({48{first_half_next || (k == 0 && project_next && axis_in_normalize)}} & normalized_digits[0]);
+            if (k == 1)
+                multiplier_next[k] = multiplier_next[k] | ({48{project_next && axis_in_normalize}} & normalized_digits[1]);
+        end
+    end
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (live && (start || running || project_next || project_issue)),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always @(posedge operand_clk) begin
+        for (k = 0; k < 4; k = k + 1)
+            {addend[k], multiplicand[k], multiplier[k]} <= {addend_next[k], multiplicand_next[k], multiplier_next[k]} ^ ({110{!start}} & first_operands[k]);
+    end
 
 endmodule

@@ -1,20 +1,26 @@
 // Dot unit: 256 * (a0 * b0 + a1 * b1) + a2 * b2 + a3 * b3 + addend, registered in carry-save form.
-// Each multiplier comes as a 9-bit Booth window, a signed byte above the bit
-// below it, worth byte + bit, and is recoded into four radix-4 digits. So the
-// high and low bytes of a 16-bit value are the windows [15:7] and {[7:0], 0},
-// with no carry between them. Partial product rows stay unsigned with their
-// sign bits inverted, and a constant row takes those offsets back out.
+// Each multiplier is a 9-bit Booth window, a signed byte above the bit below
+// it, worth byte + bit, and comes recoded as four radix-4 digits, each a one,
+// two and negative flag (digit d of window w at bit 4w + d). So the high and
+// low bytes of a 16-bit value are the windows [15:7] and {[7:0], 0}, with no
+// carry between them. Partial product rows stay unsigned with their sign bits
+// inverted, and a constant row takes those offsets back out. With accumulate
+// high, the unit also adds its own registered sum and carry, so a longer dot
+// product can take two cycles.
 module lane_dot (
     input  wire        clk,
     input  wire [63:0] a,
-    input  wire [35:0] b,
+    input  wire [15:0] one,
+    input  wire [15:0] two,
+    input  wire [15:0] negative,
     input  wire [13:0] addend,
+    input  wire        accumulate,
     output reg  [33:0] sum,
     output reg  [33:0] carry
 );
 
     localparam WIDTH = 34;
-    localparam ROWS = 18;
+    localparam ROWS = 19;
 
     function automatic integer row_offset(input integer slot, input integer digit);
         row_offset = 2 * digit + ((slot < 2) ? 8 : 0);
@@ -38,34 +44,29 @@ module lane_dot (
 
     // Booth partial products
     wire [17:0] product_row [0:15];
-    wire [15:0] negative;
 
     genvar slot;
     genvar digit;
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
             wire [15:0] multiplicand = a[16*slot +: 16];
-            wire [8:0]  window = b[9*slot +: 9];
             wire [17:0] single = {{2{multiplicand[15]}}, multiplicand};
             wire [17:0] double = {multiplicand[15], multiplicand, 1'b0};
 
             for (digit = 0; digit < 4; digit = digit + 1) begin : g_digit
-                wire [2:0] triple = window[2*digit +: 3];
-                wire       one = triple[1] ^ triple[0];
-                wire       two = (triple[2] & !triple[1] & !triple[0]) | (!triple[2] & triple[1] & triple[0]);
-                wire        sign = triple[2];
-                wire [17:0] chosen = ({18{one}} & single) | ({18{two}} & double);
-                wire [17:0] signed_row = chosen ^ {18{sign}};
+                wire [17:0] chosen = ({18{one[4*slot+digit]}} & single) | ({18{two[4*slot+digit]}} & double);
+                wire [17:0] signed_row = chosen ^ {18{negative[4*slot+digit]}};
                 assign product_row[4*slot+digit] = {!signed_row[17], signed_row[16:0]};
-                assign negative[4*slot+digit] = sign;
             end
         end
     endgenerate
 
     // Rows in place
     // A digit's negation bit goes into a free low position of the next digit's
-    // row. Those of the last digits go into the weighted slots' first rows, the
-    // addend's row and the correction row.
+    // row. Those of the last digits go into the weighted slots' first rows and
+    // the correction row, where the two that share a weight are added in two
+    // bits. The addend is zero while accumulating, so the registered sum shares
+    // its row.
     reg [WIDTH*ROWS-1:0] rows;
     integer s;
     integer d;
@@ -81,10 +82,11 @@ module lane_dot (
         end
         rows[WIDTH*0 + row_offset(2, 3)] = negative[11];
         rows[WIDTH*4 + row_offset(3, 3)] = negative[15];
-        rows[WIDTH*16 +: WIDTH] = {{(WIDTH-14){1'b0}}, addend};
-        rows[WIDTH*16 + row_offset(0, 3)] = negative[3];
+        rows[WIDTH*16 +: WIDTH] = {{(WIDTH-14){1'b0}}, addend} | ({WIDTH{accumulate}} & sum);
         rows[WIDTH*17 +: WIDTH] = CORRECTION;
-        rows[WIDTH*17 + row_offset(1, 3)] = negative[7];
+        rows[WIDTH*17 + row_offset(0, 3)] = negative[3] ^ negative[7];
+        rows[WIDTH*17 + row_offset(0, 3) + 1] = negative[3] & negative[7];
+        rows[WIDTH*18 +: WIDTH] = {WIDTH{accumulate}} & carry;
     end
 
     wire [WIDTH-1:0] tree_sum;

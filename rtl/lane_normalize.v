@@ -5,37 +5,49 @@ module lane_normalize (
     output reg  [67:0]  result
 );
 
-    // Bit length of the largest magnitude
-    reg [5:0] length;
-    integer bit_index;
+    // Leading zeros of the largest magnitude
+    // A tree of (any one, zeros above it) pairs, so that no bit of the count
+    // waits on a priority chain. A zero magnitude means zero values, which
+    // give zero whatever the count.
+    reg [31:0] any [0:5];
+    reg [4:0]  zeros [0:5][0:31];
+    integer level;
+    integer group;
+    reg [4:0]  width;
 
     always @* begin
-        length = 6'd0;
-        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
-            if (magnitude[bit_index])
-                length = 6'(bit_index + 1);
+        for (group = 0; group < 32; group = group + 1) begin
+            any[0][group] = magnitude[group];
+            zeros[0][group] = 5'd0;
+        end
+        for (level = 1; level <= 5; level = level + 1) begin
+            width = 5'd1 << (level - 1);
+            for (group = 0; group < 32 >> level; group = group + 1) begin
+                any[level][group] = any[level-1][2*group+1] || any[level-1][2*group];
+                zeros[level][group] = any[level-1][2*group+1] ? zeros[level-1][2*group+1] : width + zeros[level-1][2*group];
+            end
         end
     end
 
-    // Each value is shifted to twice its result, y. The result rounded half
-    // up is then y[16:1] + y[0], which is what the dot units read from the
-    // Booth window y, so no increment is needed here.
-    wire       shift_right = length > 6'd14;
-    wire [5:0] right_amount = length - 6'd15;
-    wire [5:0] left_amount = 6'd15 - length;
+    wire [4:0] shift = zeros[5][0];
 
-    genvar c;
-    generate
-        for (c = 0; c < 4; c = c + 1) begin : g_component
-            wire [32:0] component = value[33*c +: 33];
-            wire [32:0] shifted_right = $signed(component) >>> right_amount;
-            wire [32:0] shifted_left = component << left_amount;
-            wire [16:0] doubled = shift_right ? shifted_right[16:0] : shifted_left[16:0];
+    // Shifting left by the count puts the top bit of the largest magnitude at
+    // bit 31, so bits 32 to 17, extended by the sign, are twice the result, y,
+    // for every length. The
+    // result rounded half up is then y[16:1] + y[0], which is what the dot
+    // units read from the Booth window y, so no increment is needed here. The
+    // stages take the count from its top bit, which the tree settles first.
+    reg [32:0] shifted [0:5];
+    integer c;
+    integer stage;
 
-            always @* begin
-                result[17*c +: 17] = (length == 6'd0) ? 17'd0 : doubled;
-            end
+    always @* begin
+        for (c = 0; c < 4; c = c + 1) begin
+            shifted[5] = value[33*c +: 33];
+            for (stage = 4; stage >= 0; stage = stage - 1)
+                shifted[stage] = shift[stage] ? shifted[stage+1] << (1 << stage) : shifted[stage+1];
+            result[17*c +: 17] = {shifted[0][32], shifted[0][32:17]};
         end
-    endgenerate
+    end
 
 endmodule

@@ -13,7 +13,7 @@ module lane_weights (
     input  wire          two_partitions,
     input  wire          cem_rgba,
     input  wire          dual,
-    input  wire [1:0]    channel,
+    input  wire [3:0]    second_plane,
     input  wire [2:0]    block_width,
     input  wire [2:0]    block_height,
     input  wire [2:0]    grid_width,
@@ -92,7 +92,9 @@ module lane_weights (
     // Endpoints and swap
     // The endpoint bytes are chosen by a mux per byte rather than by a
     // variable part-select write, which Yosys reads differently from
-    // simulators when the target is an array element.
+    // simulators when the target is an array element. The second plane's
+    // channel comes one-hot from a register, so each byte select is a
+    // single gate.
     reg  [31:0] code_0 [0:1];
     reg  [31:0] code_1 [0:1];
     reg  [31:0] color_0 [0:1];
@@ -113,7 +115,7 @@ module lane_weights (
     always @* begin
         for (p = 0; p < 2; p = p + 1) begin
             for (c = 0; c < 4; c = c + 1) begin
-                if (dual && channel == 2'(c)) begin
+                if (second_plane[c]) begin
                     low_code_bytes[8*c +: 8] = channel_low_encoded;
                     high_code_bytes[8*c +: 8] = channel_high_encoded;
                     low_color_bytes[8*c +: 8] = channel_low_unquantized;
