@@ -57,7 +57,7 @@ set_output_delay {*}$outside -max 400 $blk_outputs
 set_output_delay {*}$outside -min 0 $blk_outputs
 
 # reset and scan
-set test_inputs [get_ports {rst_n scan_en scan_in[*]}]
+set test_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 400 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
@@ -65,6 +65,10 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # rst_n is asserted asynchronously at the synchronizer and released through
 # its two stages, so it gets a one-period bound from the port in place of a
-# clocked check, and no removal check.
+# clocked check, and no removal check. Its input delay counts from the clock
+# edge itself, since the tree's mean arrival would otherwise be added to a
+# bound that ignores clock latency.
+set_input_delay -clock clk -max 400 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

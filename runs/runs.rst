@@ -80,6 +80,24 @@ WNS and TNS are setup figures in ps.
      - not run
      - not run
      - 58,079 cells synthesized
+   * - :doc:`r07_lane_tree_route`
+     - astc_lane
+     - global route (stopped in its repair)
+     - -45.8 (tree), -74.3 (global route)
+     - -12,385 (tree)
+     - +15 (tree), 5,846 buffers
+     - 0
+     - not run
+     - 59,912 cells in 13,497 core
+   * - :doc:`r08_top_place_spine`
+     - astc_encoder
+     - detailed placement; clock tree failed in hold repair
+     - +21.5
+     - 0
+     - -136 (tree, fast), repair stopped at 7,106 buffers
+     - not run
+     - not run
+     - 260,200 die
 
 .. toctree::
    :hidden:
@@ -90,3 +108,5 @@ WNS and TNS are setup figures in ps.
    r04_lane_clock_tree
    r05_top_place_tree_views
    r06_lane_place_landed
+   r07_lane_tree_route
+   r08_top_place_spine

@@ -63,8 +63,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
 
 # clock tree
-# The lanes are balanced by the clock tree paths in their Liberty views.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -insertion_delay
+# The tree builder balances the lanes by the clock tree paths in their
+# Liberty views, which it reads unless told -no_insertion_delay.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_post.tcl

@@ -8,7 +8,7 @@ probe ranks a shortlist of candidate encodings, twelve hardened candidate
 lanes try them on a shared texel stream, and the top packs the least-error
 candidate. It is built as a hard macro in ASAP7 at 1.125 GHz (889 ps).
 
-![Top level after placement: twelve lanes in two rows around the spine](runs/pictures/astc_encoder_place.png)
+![Top level after placement: twelve lanes in two rows around the spine](runs/pictures/astc_encoder_place_r08.png)
 
 The specification is in [doc/](doc/plan.rst): the plan with floorplan and
 clocking, the [interface](doc/interface.rst), the bit-exact
@@ -20,44 +20,56 @@ clocking, the [interface](doc/interface.rst), the bit-exact
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and both
-testbenches are complete and pass. Both levels are placed at 889 ps. The
-landed lane misses the placement goal by 35 ps (an earlier state of its
-RTL met it and took a clock tree), and the top misses it by 126 ps. Routing, the clock trees and the
+testbenches are complete and pass, with mutants and coverage passing at both
+levels. The top is placed at 889 ps with no failing path (r08). The lane
+misses the placement goal by 40 ps on 16 endpoints of one gap-1 path (r09).
+A first clock tree of each level has been built: the lane's (on the RTL
+before the gap-1 rework) ends 0.8 ps short of the placement goal and routes
+globally without overflow (r07); the top's failed in hold repair, because
+its register arrivals spread by 130 ps (r08). Detailed routing, GDS and the
 sign-off runs of both levels have not been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane, SS, 5% OCV | 889 ps, WNS no worse than -45 ps at placement | landed RTL -79.6 ps placed; an earlier state -23.9 ps placed and +0.02 ps after its clock tree | r06, r04 |
-| clock, top | 889 ps, WNS no worse than -45 ps at placement | -171 ps placed | r05 |
-| hold, lane | 0 ps | +15 ps after the tree (flow estimate) | r04 |
+| clock, lane, SS, 5% OCV | 889 ps, WNS no worse than -45 ps at placement | -85.5 ps placed, 16 failing endpoints | r09 |
+| clock, lane, after the tree | 889 ps | -45.8 ps (RTL before the gap-1 rework) | r07 |
+| clock, top | 889 ps, WNS no worse than -45 ps at placement | +21.5 ps placed | r08 |
+| hold, lane | 0 ps | +15 ps after the tree, 5,846 hold buffers (flow estimate) | r07 |
+| hold, top | 0 ps | -136 ps after the tree (fast corner); repair stopped | r08 |
+| routing, lane | no overflow | 0 overflow at global route, M2 at 57% | r07 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
+| mutants | 26 of 30 and 14 of 20 at each level | top passes; lane 25 of 30 after the gap-1 rework | signoff `mutants` |
+| coverage | 90% of lines and branches | top and lane pass, with exclusions and reasons in signoff/ | signoff `coverage` |
 | lane count | 12 to 16 | 12 | r01 |
-| cells | about 327,000 placed | lane 59,912 placed, top 25,540, about 745,000 in all | r04, r05 |
-| lane outline | 2:3 at 58% | 145.4 x 96.9 um, 59.6% after placement | r04 |
-| channels | at most 12 um | 4 um with hard blockages | r03 |
-| SLVT share | at most 25% per level | lane 18.2%, top 9.4% | r04, r05 |
+| cells | about 327,000 placed | lane 57,508 placed, top 25,954, about 716,000 in all | r09, r08 |
+| lane outline | 2:3 at 58% | 147.4 x 98.3 um die, 57.7% after placement | r09 |
+| channels | at most 12 um | 4 um with hard blockages | r08 |
+| SLVT share | at most 25% per level | lane 13.3%, top 9.3% | r09, r08 |
 | static IR drop | 0.5% lane, 2.5% top | not run | |
 | DRC, LVS, sign-off | SIGNOFF PASS per level | not run | |
 
-The bench figures and r06 come from the commit that carries this README.
-The flow runs r04 and r05 were made on the working tree between the commits
-named in their records, as the records say.
+The bench, mutant and coverage figures come from the commit that carries
+this README. The flow runs name their commits in their records; r07 ran on
+the database of r06 (commit b568317).
 
-Closed: specification, model with a decoder check of every packed block,
-RTL of both levels, testbenches passing on the RTL, constraints by mode,
-floorplan, power grid and scan stitching scripts, both levels placed with
-their floorplan targets met, and the floorplan and early sign-off checks in
-CI.
+Closed: specification with its design review, model with a decoder check of
+every packed block, RTL of both levels, testbenches passing on the RTL,
+mutants and coverage of the top, constraints by mode, floorplan, power grid
+and scan stitching scripts, both levels placed with their floorplan targets
+met, the top's placement timing, and the floorplan and early sign-off checks
+in CI.
 
 Open, with their figures in signoff/pending and the runs record:
-- the top's timing at placement (r05), which needs register stages between
-  the sequencer and the select unit,
-- the lane's size, 2.3 times the plan (r01),
-- mutants at the top level, 25 of 30 caught where 26 are needed (the lane
-  level passes), and survivors at both levels that need sharper tests,
-- coverage (branches of the generated tables),
-- clock trees, routing, GDS, sign-off, IR drop, the hand-off views.
+- the lane's placement timing (r09), one gap-1 path with the row total and
+  its negation in series,
+- the lane's mutants after the gap-1 rework (25 of 30),
+- the top's clock tree: the plan's trunk along the spine with a tap per lane
+  pair in place of one balanced tree, and views from the routed lane,
+- the lane's size, 2.3 times the plan (r01), which sets the total near
+  716,000 cells,
+- detailed routing, GDS, sign-off, IR drop and the hand-off views of both
+  levels.
 
 ## Tools
 
@@ -76,7 +88,8 @@ decoder.
 | `make tables vectors` | regenerates the tables and the bench vectors from the model |
 | `make bench` | sign-off's lock, design and bench checks of both levels |
 | `make xcheck` | four-state simulation of the whole encoder in Icarus |
-| `make lane-place top-place` | the flow of each level through placement |
+| `make lane-place top-place` | the flow of each level through placement (also `-cts`, `-route`, `-final`, `-gds`) |
+| `make signoff` | every level to GDS, then sign-off with `--record` and the post-layout scripts; hours, outside CI |
 | `make check-lane-floorplan` | holds the placed lane to the floorplan and scan targets |
 | `make early-lane early-top` | sign-off's early checks of the constraints and taps |
 
