@@ -98,6 +98,15 @@ WNS and TNS are setup figures in ps.
      - not run
      - not run
      - 260,200 die
+   * - :doc:`r09_lane_place_axis`
+     - astc_lane
+     - detailed placement
+     - -85.5
+     - -287
+     - not run
+     - not run
+     - not run
+     - 58,487 cells synthesized, 145.3 x 96.1 core
 
 .. toctree::
    :hidden:
@@ -110,3 +119,4 @@ WNS and TNS are setup figures in ps.
    r06_lane_place_landed
    r07_lane_tree_route
    r08_top_place_spine
+   r09_lane_place_axis
