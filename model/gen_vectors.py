@@ -11,7 +11,7 @@ from astc_format import (FOOTPRINTS, GRIDS, color_range, row_legal,
                          weight_bits)
 from astc_model import (ERROR_MASK, KIND_CONFIG, KIND_HEADER, KIND_TEXELS,
                         Descriptor, bitlen, default_tables, encode_tile,
-                        evaluate, lane_hit, pack_block, probe,
+                        evaluate, lane_hit, normalize, pack_block, probe,
                         resolve_stream)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -470,8 +470,130 @@ def lane_records():
     return records
 
 
+# Axis corner cases
+
+def soft_tile(rng, footprint, spread, alpha):
+    """A low-contrast gradient, so that the scatter needs little or no scale."""
+    width, height = FOOTPRINTS[footprint]
+    base = [rng.uniform(40, 215) for _ in range(4)]
+    slopes = [[rng.uniform(-spread, spread) for _ in range(4)]
+              for _ in range(2)]
+    jitter = rng.uniform(0, spread)
+    texels = []
+    for i in range(width * height):
+        x = i % width - (width - 1) / 2
+        y = i // width - (height - 1) / 2
+        texel = [clamp(base[c] + slopes[0][c] * x + slopes[1][c] * y
+                       + rng.uniform(-jitter, jitter)) for c in range(4)]
+        if not alpha:
+            texel[3] = 255
+        texels.append(tuple(texel))
+    return texels
+
+
+def scaled_matrix(result, partition):
+    shift = result.scale[partition]
+    return [[value >> shift for value in row]
+            for row in result.scatter[partition]]
+
+
+def axis_from(scaled, start):
+    """Power steps from a given start column, with each step's length."""
+    vector = normalize([scaled[c][start] for c in range(4)])
+    lengths = []
+    for _ in range(3):
+        row = [sum(scaled[c][e] * vector[e] for e in range(4))
+               for c in range(4)]
+        lengths.append(bitlen(max(abs(value) for value in row)))
+        vector = normalize(row)
+    return vector, lengths
+
+
+def close_alpha_start(result, partition):
+    """Alpha leads the diagonal, but green is within bit 14 of it unscaled,
+    and starting on green or red instead would move the axis."""
+    scaled = scaled_matrix(result, partition)
+    shift = result.scale[partition]
+    diagonal = [scaled[j][j] for j in range(4)]
+    if shift > 14 or diagonal[3] <= max(diagonal[:3]):
+        return False
+    alpha = diagonal[3] << shift
+    if not alpha >> 14 & 1 or alpha - (1 << 14) > diagonal[1] << shift:
+        return False
+    other = 1 if diagonal[1] > diagonal[0] and diagonal[1] >= diagonal[2] \
+        else 0
+    return axis_from(scaled, 3)[0] != axis_from(scaled, other)[0]
+
+
+def short_normalize(vector):
+    """normalize() keeping one bit fewer for a 27-bit length."""
+    if bitlen(max(abs(component) for component in vector)) != 27:
+        return normalize(vector)
+    return [(component + (1 << 13)) >> 14 for component in vector]
+
+
+def long_step(footprint, texels, word, result):
+    """A power step reaches a 27-bit length and its last bit shows."""
+    d = Descriptor.from_word(word)
+    for partition in range(d.partitions):
+        scaled = scaled_matrix(result, partition)
+        start = max(range(4), key=lambda j: (scaled[j][j], -j))
+        if 27 in axis_from(scaled, start)[1]:
+            break
+    else:
+        return False
+    exact = astc_model.normalize
+    astc_model.normalize = short_normalize
+    try:
+        short = evaluate(footprint, texels, word)
+    finally:
+        astc_model.normalize = exact
+    return (short.error != result.error
+            or pack_block(short) != pack_block(result))
+
+
+AXIS_CASES = 20
+
+
+def axis_records():
+    rng = random.Random(202)
+    records = []
+
+    def add(footprint, texels, word):
+        records.append(lane_record(footprint, texels, word,
+                                   rng.randrange(32), rng.randrange(16), 1,
+                                   ERROR_MASK, True))
+
+    # Start column from a close compare of alpha and green
+    found = 0
+    while found < AXIS_CASES:
+        footprint = rng.randrange(5)
+        word = legal_descriptor(rng, footprint)
+        d = Descriptor.from_word(word)
+        if not d.cem or (d.dual and d.channel == 3):
+            continue
+        texels = soft_tile(rng, footprint, rng.choice([1, 2, 4, 8]), True)
+        result = evaluate(footprint, texels, word)
+        if any(close_alpha_start(result, p) for p in range(d.partitions)):
+            add(footprint, texels, word)
+            found += 1
+
+    # Power steps whose length has its top bit at bit 26
+    found = 0
+    while found < AXIS_CASES:
+        footprint = rng.randrange(5)
+        word = legal_descriptor(rng, footprint)
+        texels = soft_tile(rng, footprint, rng.choice([0.5, 1, 2, 3, 4]),
+                           rng.random() < 0.5)
+        result = evaluate(footprint, texels, word)
+        if long_step(footprint, texels, word, result):
+            add(footprint, texels, word)
+            found += 1
+    return records
+
+
 def lane_file():
-    records = lane_records()
+    records = lane_records() + axis_records()
     words = [word for record in records for word in record]
     lines = [f"{len(records):08x}"] + [f"{word:08x}" for word in words]
     return {"lane_candidates.hex": "\n".join(lines) + "\n"}
