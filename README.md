@@ -39,7 +39,7 @@ sign-off runs of both levels have not been run.
 | routing, lane | no overflow | 0 overflow at global route, M2 at 57% | r07 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
-| mutants | 26 of 30 and 14 of 20 at each level | top passes; lane 25 of 30 after the gap-1 rework | signoff `mutants` |
+| mutants | 26 of 30 and 14 of 20 at each level | top passes; lane 27 of 30 and 19 of 20 | signoff `mutants` |
 | coverage | 90% of lines and branches | top and lane pass, with exclusions and reasons in signoff/ | signoff `coverage` |
 | lane count | 12 to 16 | 12 | r01 |
 | cells | about 327,000 placed | lane 57,508 placed, top 25,954, about 716,000 in all | r09, r08 |
@@ -55,7 +55,7 @@ the database of r06 (commit b568317).
 
 Closed: specification with its design review, model with a decoder check of
 every packed block, RTL of both levels, testbenches passing on the RTL,
-mutants and coverage of the top, constraints by mode, floorplan, power grid
+mutants and coverage of both levels, constraints by mode, floorplan, power grid
 and scan stitching scripts, both levels placed with their floorplan targets
 met, the top's placement timing, and the floorplan and early sign-off checks
 in CI.
@@ -63,7 +63,6 @@ in CI.
 Open, with their figures in signoff/pending and the runs record:
 - the lane's placement timing (r09), one gap-1 path with the row total and
   its negation in series,
-- the lane's mutants after the gap-1 rework (25 of 30),
 - the top's clock tree: the plan's trunk along the spine with a tap per lane
   pair in place of one balanced tree, and views from the routed lane,
 - the lane's size, 2.3 times the plan (r01), which sets the total near
