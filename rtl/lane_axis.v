@@ -251,22 +251,37 @@ module lane_axis (
 
     // Sums
     // A unit's total is a scatter entry or, after its second cycle, a whole
-    // matrix row, which is also negated for its magnitude. The first pair's
-    // totals add up to a projection.
+    // matrix row. The first pair's totals add up to a projection.
     wire [33:0] unit_total [0:3];
-    wire [33:0] unit_negated [0:3];
+    wire [31:0] unit_extent [0:3];
 
     generate
         for (unit = 0; unit < 4; unit = unit + 1) begin : g_unit_total
-            // -(sum + carry) as ~sum + ~carry + 2, with the constant folded
-            // into one carry-save level
-            wire [33:0] inverse_sum = ~dot_sum[unit];
-            wire [33:0] inverse_carry = ~dot_carry[unit];
-            wire [33:0] negated_sum = inverse_sum ^ inverse_carry ^ 34'd2;
-            wire [33:0] negated_carry = {(inverse_sum[32:0] & inverse_carry[32:0]) | ((inverse_sum[32:0] | inverse_carry[32:0]) & 33'd2), 1'b0};
+            wire [31:0] half_sum = dot_sum[unit][31:0] ^ dot_carry[unit][31:0];
+            wire [31:0] either = dot_sum[unit][31:0] | dot_carry[unit][31:0];
+            wire [31:0] zero_bit = ~(half_sum ^ {either[30:0], 1'b0});
+            reg  [31:0] low_zero;
+            integer     bit_index;
 
             assign unit_total[unit] = dot_sum[unit] + dot_carry[unit];
-            assign unit_negated[unit] = negated_sum + negated_carry;
+
+            // Low bits of the total all zero, from the carry-save pair
+            // The low b bits of sum + carry are zero exactly when those of
+            // sum ^ carry equal those of (sum | carry) << 1, so this does not
+            // wait on the carry chain.
+            always @* begin
+                for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+                    low_zero[bit_index] = &(zero_bit | ~((32'd1 << bit_index) - 32'd1));
+            end
+
+            // Top bit of the magnitude, found without the sign, which is the
+            // last bit out of the carry chain. A bit that differs from the one
+            // above it marks the top of the total or of its complement, and
+            // the total's lowest set bit adds the one the complement lacks
+            // when the total is minus a power of two. Bits below the top are
+            // not the magnitude's, and this holds for any total above -2^32
+            // (rows stay within 2^31).
+            assign unit_extent[unit] = (unit_total[unit][31:0] ^ unit_total[unit][32:1]) | (unit_total[unit][31:0] & low_zero);
         end
     endgenerate
 
@@ -300,10 +315,11 @@ module lane_axis (
 
     // Matrix rows and their largest magnitude
     // A partition's four rows land together, in the even phases 10 to 20.
-    // The row stage also takes their magnitudes and ORs them, which is all
-    // the normalize stage needs to find the length. In phases 6 and 8 the
-    // same registers take the start column, so the normalize stage always
-    // reads them, and in phases 1 to 5 the scatter entries.
+    // The row stage also ORs a word per row whose top bit is that of the
+    // row's magnitude, which is all the normalize stage needs to find the
+    // length. In phases 6 and 8 the same registers take the start column, so
+    // the normalize stage always reads them, and in phases 1 to 5 the scatter
+    // entries.
     reg  [32:0] row_value [0:3];
     reg  [31:0] row_magnitude;
     reg  [31:0] magnitude_or;
@@ -319,7 +335,7 @@ module lane_axis (
     always @* begin
         magnitude_or = 32'd0;
         for (k = 0; k < 4; k = k + 1)
-            magnitude_or = magnitude_or | (unit_total[k][32] ? unit_negated[k][31:0] : unit_total[k][31:0]);
+            magnitude_or = magnitude_or | unit_extent[k];
     end
 
     // Scatter entries
