@@ -50,6 +50,23 @@ input delay of ``rst_n`` counted from the tree's mean arrival while its
 bound ignored clock latency. The constraints now give ``rst_n`` its delay
 from the clock edge.
 
+Three settings of the tree builder were then tried on the same database,
+each judged right after the tree with the constraints read again and no
+repair. Sink clustering and buffer spacing move nothing that matters:
+
+==========================================  ==========  ==========  ==========
+tree builder setting                        hold WNS    hold fails  setup WNS
+==========================================  ==========  ==========  ==========
+as in the flow                              -179.1 ps   3,089       -106.9 ps
+clusters of 12 within 30 um, balanced       -172.8 ps   3,163       -110.8 ps
+buffers 60 um apart, balanced               -179.7 ps   2,895       -111.1 ps
+==========================================  ==========  ==========  ==========
+
+In all three the register tree reaches its flops about 1.2 ns after the
+clock port at the slow corner, through ten or eleven levels and the serial
+delay chain, with 424 um of wire on average from a leaf buffer to its sinks
+in a spine 900 um long and 92 um high.
+
 Next for the tree: a trunk along the spine with a tap per lane pair, as the
 plan has it, in place of one balanced tree with a serial delay chain, so
 that the register arrivals stay within the sign-off bar, and lane views
