@@ -42,4 +42,40 @@ its negation, are in series. The next change computes them side by side
 from the carry-save pair and selects by the sign (r10).
 
 The run went on to the clock tree and routing on this database while that
-change was made.
+change was made (see below).
+
+Clock tree and global route
+---------------------------
+
+The tree and its repair took 17 minutes here, against over two hours in
+r07, because only 400 endpoints failed with propagated clocks instead of
+870 deeper ones:
+
+.. code-block:: text
+
+   final |  3 | 622 | 40 | 0 | 36 | +0.1% | -1.710 | -2.4 | -2.2 | 2 | u_axis.row_magnitude[28]
+   final |  0 | 4572 |   0 | +5.3% | 15.001 | 0.000 | result[416]/SI
+   [INFO RSZ-0032] Inserted 4572 hold buffers.
+
+Global route, with the platform's 25% derating on M2 to M6, then repair on
+its parasitics:
+
+.. code-block:: text
+
+   Layer  Resource  Demand  Usage (%)  Overflow
+   M2     351634    185404  52.73%     0
+   M3     498675    180571  36.21%     0
+   M4     383157    116594  30.43%     0
+   M5     368199     13403   3.64%     0
+   M6     234885     20457   8.71%     0
+   final |  5 | 586 | 100 | 9 | 126 | +0.2% | 0.091 | 0.0 | 0.0 | 0 | u_axis.row_magnitude[29]
+   final |  0 | 217 |   0 | +0.2% | 15.001 | 0.000 | in_footprint[1]
+
+==========================  ===========  ==============  ==============
+figure                      placed       after the tree  global route
+==========================  ===========  ==============  ==============
+WNS                         -85.5 ps     -1.7 ps         +0.09 ps
+TNS                         -287 ps      -2.4 ps         0
+hold (15 ps margin)                      met             met
+hold buffers                             4,572           217 more
+==========================  ===========  ==============  ==============

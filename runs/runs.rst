@@ -107,6 +107,15 @@ WNS and TNS are setup figures in ps.
      - not run
      - not run
      - 58,487 cells synthesized, 145.3 x 96.1 core
+   * - :doc:`r10_lane_place_rows`
+     - astc_lane
+     - detailed placement
+     - +30.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 57,948 cells synthesized, 144.9 x 95.9 core
 
 .. toctree::
    :hidden:
@@ -120,3 +129,4 @@ WNS and TNS are setup figures in ps.
    r07_lane_tree_route
    r08_top_place_spine
    r09_lane_place_axis
+   r10_lane_place_rows

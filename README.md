@@ -21,31 +21,31 @@ clocking, the [interface](doc/interface.rst), the bit-exact
 
 The design is **not signed off**. The RTL, the reference model and both
 testbenches are complete and pass, with mutants and coverage passing at both
-levels. The top is placed at 889 ps with no failing path (r08). The lane
-misses the placement goal by 40 ps on 16 endpoints of one gap-1 path (r09).
-A first clock tree of each level has been built: the lane's (on the RTL
-before the gap-1 rework) ends 0.8 ps short of the placement goal and routes
-globally without overflow (r07); the top's failed in hold repair, because
-its register arrivals spread by 130 ps (r08). Detailed routing, GDS and the
-sign-off runs of both levels have not been run.
+levels. Both levels are placed at 889 ps with no failing path: the lane with
+30.9 ps to spare (r10) and the top with 21.5 ps (r08). The lane's clock tree
+closes setup and hold after repair and routes globally without overflow
+(r09, on the RTL before the last gap-1 change). The top's first clock tree
+failed in hold repair, because its register arrivals spread by 130 ps (r08).
+Detailed routing of the lane was running when these figures were taken;
+GDS and the sign-off runs of both levels have not been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane, SS, 5% OCV | 889 ps, WNS no worse than -45 ps at placement | -85.5 ps placed, 16 failing endpoints | r09 |
-| clock, lane, after the tree | 889 ps | -45.8 ps (RTL before the gap-1 rework) | r07 |
+| clock, lane, SS, 5% OCV | 889 ps, WNS no worse than -45 ps at placement | +30.9 ps placed | r10 |
+| clock, lane, after the tree | 889 ps | -1.7 ps after the tree, +0.09 ps after global-route repair (RTL of r09) | r09 |
 | clock, top | 889 ps, WNS no worse than -45 ps at placement | +21.5 ps placed | r08 |
-| hold, lane | 0 ps | +15 ps after the tree, 5,846 hold buffers (flow estimate) | r07 |
+| hold, lane | 0 ps | +15 ps after the tree and after global route, 4,572 + 217 hold buffers (flow estimate) | r09 |
 | hold, top | 0 ps | -136 ps after the tree (fast corner); repair stopped | r08 |
-| routing, lane | no overflow | 0 overflow at global route, M2 at 57% | r07 |
+| routing, lane | no overflow | 0 overflow at global route, M2 at 53% | r09 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
 | mutants | 26 of 30 and 14 of 20 at each level | top passes; lane 27 of 30 and 19 of 20 | signoff `mutants` |
 | coverage | 90% of lines and branches | top and lane pass, with exclusions and reasons in signoff/ | signoff `coverage` |
 | lane count | 12 to 16 | 12 | r01 |
-| cells | about 327,000 placed | lane 57,508 placed, top 25,954, about 716,000 in all | r09, r08 |
-| lane outline | 2:3 at 58% | 147.4 x 98.3 um die, 57.7% after placement | r09 |
+| cells | about 327,000 placed | lane 56,324 placed, top 25,954, about 702,000 in all | r10, r08 |
+| lane outline | 2:3 at 58% | 147.0 x 98.0 um die, 57.2% after placement | r10 |
 | channels | at most 12 um | 4 um with hard blockages | r08 |
-| SLVT share | at most 25% per level | lane 13.3%, top 9.3% | r09, r08 |
+| SLVT share | at most 25% per level | lane 18.8%, top 9.3% | r10, r08 |
 | static IR drop | 0.5% lane, 2.5% top | not run | |
 | DRC, LVS, sign-off | SIGNOFF PASS per level | not run | |
 
@@ -56,17 +56,14 @@ the database of r06 (commit b568317).
 Closed: specification with its design review, model with a decoder check of
 every packed block, RTL of both levels, testbenches passing on the RTL,
 mutants and coverage of both levels, constraints by mode, floorplan, power grid
-and scan stitching scripts, both levels placed with their floorplan targets
-met, the top's placement timing, and the floorplan and early sign-off checks
-in CI.
+and scan stitching scripts, both levels placed at 889 ps with their
+floorplan targets met, and the floorplan and early sign-off checks in CI.
 
 Open, with their figures in signoff/pending and the runs record:
-- the lane's placement timing (r09), one gap-1 path with the row total and
-  its negation in series,
 - the top's clock tree: the plan's trunk along the spine with a tap per lane
   pair in place of one balanced tree, and views from the routed lane,
 - the lane's size, 2.3 times the plan (r01), which sets the total near
-  716,000 cells,
+  702,000 placed cells,
 - detailed routing, GDS, sign-off, IR drop and the hand-off views of both
   levels.
 
