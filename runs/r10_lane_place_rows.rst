@@ -28,3 +28,22 @@ sign-off's early checks of the placed database pass (lock, placement,
 exceptions, constrained, sdc). The worst path is now a control path of the
 gap-1 sequence, ``u_axis.step[6]`` to ``u_axis.scale_shift[1]``, with 30.9 ps
 to spare. Both levels are now placed within the 45 ps goal at 889 ps.
+
+Clock tree
+----------
+
+With propagated clocks 72 endpoints failed, the worst a clock gate's enable
+in the extremes unit (-51.3 ps). Repair after the tree closed them in a few
+minutes:
+
+.. code-block:: text
+
+   0* | 0 |  0 | 0 | 0 | 0 | +0.0% | -51.254 | -588.1 | -950.8 | 72 | u_extremes.g_partition[0].u_high_gate.u_icg/ENA
+   final | 1 | 60 | 8 | 0 | 2 | +0.0% | 0.789 | 0.0 | 0.0 | 0 | u_moments.g_partition[0].product_reg[3][21]
+   [INFO RSZ-0046] Found 4067 endpoints with hold violations.
+   final | 0 | 5896 | 0 | +5.2% | 15.001 | 0.000 | u_weights.channel_code_high_6[0]/SI
+
+Setup is met after the tree (+0.79 ps) and hold with its 15 ps margin, at
+the cost of 5,896 hold buffers, most of them on the scan shift paths.
+Reordering each chain by clock-tree leaf after the tree would remove most
+of those and is the next flow change.
