@@ -79,3 +79,8 @@ TNS                         -287 ps      -2.4 ps         0
 hold (15 ps margin)                      met             met
 hold buffers                             4,572           217 more
 ==========================  ===========  ==============  ==============
+
+Detailed routing was started at 8 threads. Its first pass took about 45
+minutes and ended with 21,556 violations, and the second had brought them to
+16,018 at 30% when the run was stopped to give its cores to r10, whose RTL
+is the landed one. No DRC count, GDS or extraction came from this run.

@@ -47,3 +47,23 @@ Setup is met after the tree (+0.79 ps) and hold with its 15 ps margin, at
 the cost of 5,896 hold buffers, most of them on the scan shift paths.
 Reordering each chain by clock-tree leaf after the tree would remove most
 of those and is the next flow change.
+
+Global route
+------------
+
+.. code-block:: text
+
+   Layer  Resource  Demand  Usage (%)  Overflow
+   M2     348709    181940  52.18%     0
+   M3     494570    174598  35.30%     0
+   M4     380630    110859  29.13%     0
+   M5     365027     14308   3.92%     0
+   M6     233082     18026   7.73%     0
+   Total wirelength: 392456 um
+   final | 1 | 162 | 9 | 1 | 4 | +0.0% | 0.252 | 0.0 | 0.0 | 0 | u_axis.g_dot[1].u_dot.sum[12]
+   final | 0 | 175 | 0 | +0.1% | 15.001 | 0.000 | g_color[2].u_color.rank_3[6]/SI
+
+No overflow, and after repair on the global-route parasitics setup is met
+(+0.25 ps) and hold with its margin (175 more buffers). Detailed routing
+was started at 14 threads from this database and was still running at the
+time of this record.
