@@ -23,20 +23,19 @@ The design is **not signed off**. The RTL, the reference model and both
 testbenches are complete and pass, with mutants and coverage passing at both
 levels. Both levels are placed at 889 ps with no failing path: the lane with
 30.9 ps to spare (r10) and the top with 21.5 ps (r08). The lane's clock tree
-closes setup and hold after repair (r10), and the RTL before the last gap-1
-change routes globally without overflow with setup and hold met (r09). The top's first clock tree
+and global route close setup and hold after repair, with no overflow (r10). The top's first clock tree
 failed in hold repair, because its register arrivals spread by 130 ps (r08).
-Detailed routing of the lane was running when these figures were taken;
-GDS and the sign-off runs of both levels have not been run.
+Detailed routing of the lane was still running when these figures were
+taken; GDS and the sign-off runs of both levels have not been run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane, SS, 5% OCV | 889 ps, WNS no worse than -45 ps at placement | +30.9 ps placed | r10 |
-| clock, lane, after the tree | 889 ps | +0.79 ps after the tree's repair; r09's earlier RTL +0.09 ps after global-route repair | r10, r09 |
+| clock, lane, after the tree and global route | 889 ps | +0.79 ps after the tree, +0.25 ps after global route (flow repair) | r10 |
 | clock, top | 889 ps, WNS no worse than -45 ps at placement | +21.5 ps placed | r08 |
-| hold, lane | 0 ps | +15 ps after the tree, 5,896 hold buffers (flow estimate) | r10 |
+| hold, lane | 0 ps | +15 ps after the tree and after global route, 5,896 + 175 hold buffers (flow estimate) | r10 |
 | hold, top | 0 ps | -136 ps after the tree (fast corner); repair stopped | r08 |
-| routing, lane | no overflow | 0 overflow at global route, M2 at 53% | r09 |
+| routing, lane | no overflow, no DRC | 0 overflow at global route, M2 at 52%; detailed routing not finished | r10 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
 | mutants | 26 of 30 and 14 of 20 at each level | top passes; lane 27 of 30 and 19 of 20 | signoff `mutants` |
