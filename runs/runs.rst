@@ -100,21 +100,21 @@ WNS and TNS are setup figures in ps.
      - 260,200 die
    * - :doc:`r09_lane_place_axis`
      - astc_lane
-     - detailed placement
-     - -85.5
-     - -287
-     - not run
-     - not run
-     - not run
+     - detailed routing, stopped in its second pass
+     - -85.5 (placed), +0.09 (global route)
+     - -287 (placed), 0 (global route)
+     - +15, 4,789 buffers
+     - 0
+     - 16,018 (unfinished)
      - 58,487 cells synthesized, 145.3 x 96.1 core
    * - :doc:`r10_lane_place_rows`
      - astc_lane
-     - detailed placement
-     - +30.9
+     - global route; detailed routing running
+     - +30.9 (placed), +0.25 (global route)
      - 0
-     - not run
-     - not run
-     - not run
+     - +15, 6,071 buffers
+     - 0
+     - not finished
      - 57,948 cells synthesized, 144.9 x 95.9 core
 
 .. toctree::
