@@ -65,5 +65,8 @@ Global route
 
 No overflow, and after repair on the global-route parasitics setup is met
 (+0.25 ps) and hold with its margin (175 more buffers). Detailed routing
-was started at 14 threads from this database and was still running at the
-time of this record.
+was started at 14 threads from this database. Its first pass took 14
+minutes and ended with 20,610 violations, about as many as r09's, and the
+second pass was running when this record was written, so no DRC count,
+GDS, extraction or sign-off run exists yet. The violations of the first pass
+were not read by type.

@@ -109,7 +109,7 @@ WNS and TNS are setup figures in ps.
      - 58,487 cells synthesized, 145.3 x 96.1 core
    * - :doc:`r10_lane_place_rows`
      - astc_lane
-     - global route; detailed routing running
+     - detailed routing, second pass (first pass 20,610 violations)
      - +30.9 (placed), +0.25 (global route)
      - 0
      - +15, 6,071 buffers
