@@ -38,7 +38,7 @@ taken; GDS and the sign-off runs of both levels have not been run.
 | routing, lane | no overflow, no DRC | 0 overflow at global route, M2 at 52%; detailed routing not finished | r10 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
-| mutants | 26 of 30 and 14 of 20 at each level | top passes; lane 27 of 30 and 19 of 20 | signoff `mutants` |
+| mutants | 26 of 30 and 14 of 20 at each level | top 27 of 30 and 17 of 20; lane 27 of 30 and 19 of 20 | signoff `mutants` |
 | coverage | 90% of lines and branches | top and lane pass, with exclusions and reasons in signoff/ | signoff `coverage` |
 | lane count | 12 to 16 | 12 | r01 |
 | cells | about 327,000 placed | lane 56,324 placed, top 25,954, about 702,000 in all | r10, r08 |
