@@ -199,12 +199,27 @@ on the ungated clock, so a gate may stay closed through a reset, and a value
 that a gated register kept from scan shift is never read.
 
 Clock tree. The clock enters on the west edge at the spine's centre line.
-A trunk runs east along the spine, and each lane pair takes a tap to its two
-lane clock pins and its spine stage, balanced against the lane's own
-insertion delay. The SRAM clock pins hang on the register tree. Port budgets
-count from the mean clock arrival at the registers, so the macro's insertion
-delay does not eat the resolve port's third of a cycle, provided the port
-registers are clocked within 30 ps of that mean.
+Two trunks run along the spine from the root: one for the lanes and one for
+the top's registers. Each goes to the middle of the die, then to the middle
+column of each half, and from there to its end in each lane column, with a
+buffer at least every 75 um. The lanes' trunk ends in a tap that drives the
+two lane clock pins of the column. The registers' trunk ends in a column
+buffer, which drives the root of the column's register tree and the root of
+its clock gates. The tree builder builds only the register trees and the
+gated trees below those roots.
+
+Each lane's registers sit behind its own insertion delay (about 345 ps at
+the slow corner), so the top's registers must be clocked that much after
+the lane pins. After the tree is built, the column buffers are first padded
+to the latest column. Then every branch is padded with clock buffers up to
+the lanes' arrival plus the lane's insertion delay. What all register and
+gate branches lack in common goes at the root of the registers' trunk, where
+paths between columns share it and on-chip variation does not count it
+twice, and each branch takes its own pads for the rest. The SRAM clock pins
+join the leaf net of their nearest register. Port budgets count from the
+mean clock arrival at the registers, so the macro's insertion delay does not
+eat the resolve port's third of a cycle, provided the port registers are
+clocked within 30 ps of that mean.
 
 Timing budgets
 --------------

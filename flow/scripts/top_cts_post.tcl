@@ -1,5 +1,6 @@
 # Each SRAM clock pin joins the leaf net of the nearest register, so that the
-# SRAM is clocked with the registers around it. Timing repair follows.
+# SRAM is clocked with the registers around it. The branches are padded and
+# timing is repaired after that.
 
 set block [ord::get_db_block]
 
@@ -33,4 +34,5 @@ foreach pin $::sram_clock_pins {
         [expr {double($best) / [$block getDbUnitsPerMicron]}] [[$nearest getInst] getName]]
 }
 
+source $::env(FLOW_DIR)/scripts/top_clock_balance.tcl
 source $::env(FLOW_DIR)/scripts/cts_repair.tcl
