@@ -45,7 +45,7 @@ ci: model-test bench xcheck check-lane-floorplan early-lane early-top
 
 # Every level from its sources to GDS, then sign-off and the project's own
 # post-layout scripts. It takes hours and runs outside CI.
-SIGNOFF_RUN = $(SIGNOFF) run -D variant=$(FLOW_VARIANT) --record
+SIGNOFF_RUN = $(SIGNOFF) run -D variant=$(FLOW_VARIANT) -D lane_variant=$(LANE_VARIANT) --record
 
 signoff: signoff-lane signoff-top
 

@@ -41,7 +41,8 @@ grid and must be fed from bumps at most 50 um apart for each rail.
 Clock and reset
 ---------------
 
-``clk`` enters on the west edge at the spine's centre line. The port budgets
+``clk`` enters on the north edge, in the channel between the two middle
+lane columns, at the middle of the die. The port budgets
 are counted from the mean clock arrival at the macro's registers, so the
 chip's clock tree must balance the macro's insertion delay (given in the
 timing model) against the resolve unit and the memory interface.

@@ -198,11 +198,20 @@ every use, sit behind a gate. Valid bits, counters and state registers are
 on the ungated clock, so a gate may stay closed through a reset, and a value
 that a gated register kept from scan shift is never read.
 
-Clock tree. The clock enters on the west edge at the spine's centre line.
-Two trunks run along the spine from the root: one for the lanes and one for
-the top's registers. Each goes to the middle of the die, then to the middle
-column of each half, and from there to its end in each lane column, with a
-buffer at least every 75 um. The lanes' trunk ends in a tap that drives the
+Clock tree. The clock enters on the north edge at the middle of the die,
+in the channel between the two middle lane columns, and comes down it to
+the root at the spine's north edge. Every column is then within about
+380 um of the root, where a port on the west edge would leave the east
+column 830 um away, and the insertion delay is that much shorter. Every
+top register is clocked later than the lane pins by the lane's insertion
+delay, so the top's insertion delay is about 700 ps at the slow corner. The
+5% on-chip variation then costs a port path about 70 ps, since its input
+delay counts from a register's clock and that path shares no common part
+with the capturing register's clock. Two trunks run along the spine from
+the root: one for the lanes and one for the top's registers. Each has a
+buffer in the middle of the die, runs to the middle column of each half,
+and from there to its end in each lane column, with a buffer at least every
+75 um. The lanes' trunk ends in a tap that drives the
 two lane clock pins of the column. The registers' trunk ends in a column
 buffer, which drives the root of the column's register tree and the root of
 its clock gates. The tree builder builds only the register trees and the

@@ -19,9 +19,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_lane/config.mk
-ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_encoder/config.mk
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_encoder/config.mk LANE_VARIANT=$(LANE_VARIANT)
 
-LANE_RESULTS = $(FLOW_WORK)/results/asap7/astc_lane/$(FLOW_VARIANT)
+LANE_VARIANT ?= $(FLOW_VARIANT)
+LANE_RESULTS = $(FLOW_WORK)/results/asap7/astc_lane/$(LANE_VARIANT)
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/astc_encoder/$(FLOW_VARIANT)
 LANE_PLACED_ODB = $(LANE_RESULTS)/3_place.odb
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb

@@ -122,30 +122,36 @@ module out_fifo (
             spare_last <= landing_last;
     end
 
-    // Head and spare data, behind clock gates
+    // Head and spare data, behind clock gates. The gates open on every cycle
+    // in which a word may move, and the registers hold by their own select,
+    // so that blk_ready reaches only the selects and never a gate's enable.
     wire head_clk;
     wire spare_clk;
 
     clock_gate u_head_gate (
         .clk         (clk),
-        .enable      (head_from_spare || land_head),
+        .enable      (landing || spare_valid),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
     );
 
     clock_gate u_spare_gate (
         .clk         (clk),
-        .enable      (land_spare),
+        .enable      (landing),
         .test_enable (scan_en),
         .gated_clk   (spare_clk)
     );
 
     always @(posedge head_clk) begin
-        blk_data <= head_from_spare ? spare_data : read_data;
+        if (head_from_spare)
+            blk_data <= spare_data;
+        else if (land_head)
+            blk_data <= read_data;
     end
 
     always @(posedge spare_clk) begin
-        spare_data <= read_data;
+        if (land_spare)
+            spare_data <= read_data;
     end
 
 endmodule

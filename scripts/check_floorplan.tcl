@@ -158,7 +158,12 @@ foreach port [$block getBTerms] {
     } else {
         set side inside
     }
-    dict set sides $name [list $side [um [$box yMin]] [um [$box yMax]]]
+    # the pin's extent along its own edge
+    if {$side in {north south}} {
+        dict set sides $name [list $side [um [$box xMin]] [um [$box xMax]]]
+    } else {
+        dict set sides $name [list $side [um [$box yMin]] [um [$box yMax]]]
+    }
 }
 judge [expr {[llength $unplaced] == 0}] pins "[llength $unplaced] signal pins unplaced"
 
@@ -174,7 +179,7 @@ proc pins_on {sides pattern wanted {bottom ""} {top ""}} {
         }
     }
     judge [expr {[llength $names] > 0 && [llength $wrong] == 0}] pins \
-        "$pattern: [llength $names] pins, [llength $wrong] off the [join $wanted { or }] edge[expr {$bottom ne "" ? " within the spine" : ""}] [lrange $wrong 0 4]"
+        "$pattern: [llength $names] pins, [llength $wrong] off the [join $wanted { or }] edge[expr {$bottom ne "" ? " from $bottom to $top um" : ""}] [lrange $wrong 0 4]"
 }
 
 # scan flops, other sequential cells and the scan enable
@@ -387,7 +392,9 @@ if {$design eq "astc_lane"} {
 
     # ports
     pins_on $sides rsv_* west $spine_bottom $spine_top
-    pins_on $sides clk west $spine_bottom $spine_top
+    set north_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} [lmap inst [dict get $rows north] {$inst getBBox}]]
+    set middle [expr {[llength $north_boxes] / 2}]
+    pins_on $sides clk north [um [[lindex $north_boxes [expr {$middle - 1}]] xMax]] [um [[lindex $north_boxes $middle] xMin]]
     pins_on $sides rst_n west $spine_bottom $spine_top
     pins_on $sides blk_* east $spine_bottom $spine_top
     pins_on $sides scan_* {west east} $spine_bottom $spine_top

@@ -3,9 +3,11 @@ include = "signoff/astc_encoder.limits.toml"
 design = "designs/astc_encoder.json"
 patience = 4
 
-# flow variant whose results are judged (signoff run ... -D variant=NAME)
+# flow variants whose results are judged (signoff run ... -D variant=NAME
+# -D lane_variant=NAME)
 [vars]
 variant = "base"
+lane_variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/astc_encoder/$variant/1_2_yosys.v"
@@ -26,10 +28,13 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
-# The lane's LEF, GDS and Liberty come from its own routed run, which does
-# not exist yet, so the top is judged with the lane's RTL ports only.
+# The lane's views come from its own routed run of the same variant, one
+# Liberty view for each corner (flow/scripts/write_views.tcl).
 [[macro]]
 name = "astc_lane"
+lef = "build/flow/results/asap7/astc_lane/$lane_variant/astc_lane.lef"
+gds = "build/flow/results/asap7/astc_lane/$lane_variant/6_final.gds"
+lib = { slow = "build/flow/results/asap7/astc_lane/$lane_variant/astc_lane_slow.lib", typical = "build/flow/results/asap7/astc_lane/$lane_variant/astc_lane_typ.lib", fast = "build/flow/results/asap7/astc_lane/$lane_variant/astc_lane_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

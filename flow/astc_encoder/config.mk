@@ -14,10 +14,12 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/astc_encoder.func.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 export SCAN_ENABLE_FREE = 1
 
-# Macros: the kit's SRAMs, and the lane's abstract from its own run. The
+# Macros: the kit's SRAMs, and the lane's abstract from its own run, of the
+# same flow variant unless LANE_VARIANT names another. The
 # lane is a black box of its RTL in synthesis, so the netlist can be built
 # before the lane's views exist, and its Liberty is read only by OpenROAD.
-LANE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/astc_lane/$(FLOW_VARIANT)
+LANE_VARIANT ?= $(FLOW_VARIANT)
+LANE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/astc_lane/$(LANE_VARIANT)
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export SYNTH_BLACKBOXES = astc_lane

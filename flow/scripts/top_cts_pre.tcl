@@ -1,7 +1,8 @@
 # Top clock structure ahead of the tree builder
 #
-# The clock runs from its port on the west edge along the spine's centre
-# line in two trunks, one for the lanes and one for the top's registers.
+# The clock comes down from its port on the north edge to the middle of the
+# spine and runs along its centre line in two trunks, one for the lanes and
+# one for the top's registers.
 # The lanes' trunk ends in a tap for the two lane clock pins of each lane
 # column. The registers' trunk ends in a column buffer in the middle of each
 # column, which drives the root of the column's register tree and the root
@@ -53,7 +54,8 @@ proc buffered_run {stem x_from x_to y input last_name} {
 
 set port [$block findBTerm clk]
 set clock_net [$port getNet]
-set ::port_x [microns [[$port getBBox] xMax]]
+set port_box [$port getBBox]
+set ::port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 
 # SRAM and lane clock pins leave the clock net. The SRAMs join the register
 # tree after it is built, since the tree builder would clock them with the
@@ -104,6 +106,7 @@ foreach pin [lindex $column_pins 0] {
 }
 set edges [lsort -real $edges]
 set spine_middle [expr {([lindex $edges 1] + [lindex $edges 2]) / 2}]
+set spine_top [lindex $edges 2]
 
 # Sinks by column. A column reaches halfway into each channel, and the
 # outer columns reach the core's edges.
@@ -134,13 +137,13 @@ foreach pin [$clock_net getITerms] {
 }
 
 # Two trunks leave the root and run side by side: the lanes' and the
-# registers'. Each runs to the middle of the die, then to each side's middle
-# column, and from there to its buffer in each column. The registers' trunk
+# registers'. Each has a buffer in the middle of the die, runs to each side's
+# middle column, and from there to its buffer in each column. The registers' trunk
 # is delayed at its root, so that every path between top registers in two
 # columns shares that delay.
 proc trunk {stem input y ends} {
     set middle [expr {([lindex $::clock_columns 0] + [lindex $::clock_columns end]) / 2}]
-    set centre [buffered_run ${stem}_feed [expr {$::port_x + 2}] $middle $y $input ${stem}_centre]
+    set centre [buffered_run ${stem}_feed $::port_x $middle $y $input ${stem}_centre]
     set column_count [llength $::clock_columns]
     set half [expr {$column_count / 2}]
     set nets {}
@@ -162,10 +165,12 @@ proc trunk {stem input y ends} {
     return $nets
 }
 
+# The root sits at the spine's north edge below the port, which comes down
+# the channel between the two middle lane columns.
 set root [new_net clk_root]
-new_buffer clk_root $::clock_master [expr {$::port_x + 2}] $spine_middle $clock_net $root
+new_buffer clk_root $::clock_master $::port_x [expr {$spine_top - 2}] $clock_net $root
 set register_root [new_net clk_registers_root]
-new_buffer clk_registers_root $::clock_master [expr {$::port_x + 2}] [expr {$spine_middle - 2}] $root $register_root
+new_buffer clk_registers_root $::clock_master $::port_x [expr {$spine_top - 4}] $root $register_root
 
 set lane_ends {}
 foreach pins $column_pins {

@@ -1,5 +1,6 @@
-# Resolve port and clock on the west edge, block port on the east, all
-# within the spine. Each lane pair's scan chains leave on the nearer edge.
+# Resolve port on the west edge and block port on the east, within the
+# spine, and the clock on the north edge. Each lane pair's scan chains leave
+# on the nearer edge.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,8 +26,20 @@ proc port_names {block pattern} {
     return $names
 }
 
-# The clock enters on the spine's centre line.
-set_io_pin_constraint -pin_names clk -region [format "left:%.3f-%.3f" [expr {$spine_middle - 1}] [expr {$spine_middle + 1}]]
+# The clock enters on the north edge at the channel between the two middle
+# lane columns, the point from which every column is nearest.
+set lane_width 0
+set lanes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "astc_lane"} {
+        set lane_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+        incr lanes
+    }
+}
+set columns [expr {$lanes / 2}]
+set channel $::env(LANE_CHANNEL)
+set channel_middle [expr {double([$core xMin]) / $dbu + ($columns / 2) * ($lane_width + $channel) - $channel / 2.0}]
+set_io_pin_constraint -pin_names clk -region [format "top:%.3f-%.3f" [expr {$channel_middle - 0.5}] [expr {$channel_middle + 0.5}]]
 
 set west [concat [port_names $block rsv_*] rst_n scan_en]
 set east [port_names $block blk_*]
