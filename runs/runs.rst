@@ -116,6 +116,15 @@ WNS and TNS are setup figures in ps.
      - 0
      - not finished
      - 57,948 cells synthesized, 144.9 x 95.9 core
+   * - :doc:`r11_top_clock_trunks`
+     - astc_encoder
+     - global route, hold repair stopped
+     - -49.4 (placed), -43.5 (tree, repaired)
+     - 
+     - -84.8 (tree), -125.8 (global route), 1,366 buffers
+     - 0
+     - not run
+     - 34,324 instances placed
 
 .. toctree::
    :hidden:
@@ -130,3 +139,4 @@ WNS and TNS are setup figures in ps.
    r08_top_place_spine
    r09_lane_place_axis
    r10_lane_place_rows
+   r11_top_clock_trunks
