@@ -1,5 +1,5 @@
 # Encoder top level with its N hardened lanes and five SRAM macros
-include = "signoff/astc_encoder.limits.toml"
+include = ["signoff/astc_encoder.limits.toml", "signoff/astc_encoder.bumps.toml"]
 design = "designs/astc_encoder.json"
 patience = 4
 
