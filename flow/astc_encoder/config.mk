@@ -71,4 +71,4 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_A
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
