@@ -19,12 +19,12 @@ vectors:
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
-# simulation under sign-off
+# simulation under sign-off, with coverage from RTL freeze on
 bench-lane:
-	$(SIGNOFF) run signoff/astc_lane.toml --only lock,design,bench,mutants --out build/signoff/astc_lane.bench
+	$(SIGNOFF) run signoff/astc_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/astc_lane.bench
 
 bench-top:
-	$(SIGNOFF) run signoff/astc_encoder.toml --only lock,design,bench,mutants --out build/signoff/astc_encoder.bench
+	$(SIGNOFF) run signoff/astc_encoder.toml --only lock,design,bench,mutants,coverage --out build/signoff/astc_encoder.bench
 
 bench: bench-lane bench-top
 

@@ -125,6 +125,15 @@ WNS and TNS are setup figures in ps.
      - 0
      - not run
      - 34,324 instances placed
+   * - :doc:`r12_lane_route_signoff`
+     - astc_lane
+     - GDS and sign-off (24 checks pass, slack and rtl fail)
+     - -26.1 (extracted, sign-off)
+     - -124
+     - +7.0
+     - 0
+     - 0 (router), drc check passed
+     - 8,710 cell area in 13,887 core
 
 .. toctree::
    :hidden:
@@ -140,3 +149,4 @@ WNS and TNS are setup figures in ps.
    r09_lane_place_axis
    r10_lane_place_rows
    r11_top_clock_trunks
+   r12_lane_route_signoff

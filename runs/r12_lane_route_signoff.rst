@@ -1,0 +1,84 @@
+Lane routed to GDS and its first whole sign-off run
+===================================================
+
+The r10 lane (RTL ``bf0d93d``, flow variant ``r10``) went on from its global
+route through detailed routing, fill, the final report with extraction and
+GDS, all at 11 threads. Its timing views were then written from the final
+database and its extracted parasitics, one corner a session. Sign-off ran in
+full with ``--record`` (figures in runs/signoff.csv).
+
+Detailed routing
+----------------
+
+The router needed eight passes and 2 h 9 min (peak 28 GB):
+
+=========  ==========
+pass       violations
+=========  ==========
+0          20,610
+1          2,926
+2          2,163
+3          100
+4 to 7     22, 22, 3, 0
+=========  ==========
+
+After pass 2 the violations were mostly on M2 and M3, where nearly all the
+wire is (291,281 um in all, 7,812 um on M5 and 11,159 um on M6):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+   EOL                  0    163      0     16      0     28      0      2      0
+   Metal Spacing       15     50      0    298      0     25      0      4      0
+   Recheck              7    231      0    154      0     15      0      0      0
+   Short                0     78      1     62      0     16      0      0      0
+   eolKeepOut           0    768      0     61      0    105      0      6      0
+
+The upper layers carry little, so global-route adjustments that move wire up
+from M2 and M3 are the next change for the lane's routing time. They were not
+tried here.
+
+.. image:: pictures/astc_lane_final_r10.png
+
+Sign-off
+--------
+
+=====================  =====================  ====================
+figure                 flow (r10 final)       sign-off
+=====================  =====================  ====================
+setup slack, SS        -26.1 ps               -26.1 ps, 12 ends
+hold slack             +3.6 ps                +7.0 ps
+power (workload)                              10.5 mW
+cells                  65,496 with 1,602 taps 57,948 synthesized
+cell area                                     8,710 um2
+core utilization       63.1%
+DRC                    0 (router)             passed (36 of 150 windows)
+=====================  =====================  ====================
+
+Sign-off passed 24 checks: among them placement, coverage, size, grid,
+structure, crossings, equiv, parasitics, electrical, corners, mutants,
+gatesim, lvs, power, exceptions, constrained, clocks, sdc, ir, routing and
+drc. Two failed:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 225 s
+           fail setup/func/SS: -0.026071 ns (at least 0), u_error.pair_3[3][1]$_DFF_P_/QN
+           to u_error.grid_weight_4[0][34]$_DFF_P_/D; 12 of 15045 endpoints miss, by 0.1242 ns in all
+   FAIL  rtl          4 of 5 items passed, 866 s
+           fail registers: 1762 of 7462 registers' next states differ from the RTL
+           note: 143 registers of the RTL have no partner
+           note: 73 registers of the final netlist have no partner
+
+The slack miss is in the error unit and appeared only with extracted
+parasitics: global route had left +0.25 ps. It is taken by a timing ECO on
+the routed database (flow/scripts/eco_repair.tcl), which resizes and swaps
+thresholds only and reroutes just the nets of the cells it changed. The
+``rtl`` failure says the final netlist is not matched register for register
+with the RTL. The final netlist is proved equal to the synthesized one
+(``equiv``) and passes the lane testbench from random starts (``gatesim``),
+so the question is how synthesis renamed or merged the 143 registers; its
+diagnosis is open.
+
+The IR check passed with the lane fed over its 18 M6 pin shapes of each
+rail, with the workload's power.
