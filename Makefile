@@ -45,20 +45,20 @@ ci: model-test bench xcheck check-lane-floorplan early-lane early-top
 
 # Every level from its sources to GDS, then sign-off and the project's own
 # post-layout scripts. It takes hours and runs outside CI.
-SIGNOFF_RUN = $(SIGNOFF) run -D variant=$(FLOW_VARIANT) -D lane_variant=$(LANE_VARIANT) --record
+SIGNOFF_RUN = $(SIGNOFF) run --record
 
 signoff: signoff-lane signoff-top
 
 signoff-lane: | $(LANE_RESULTS)/6_final.gds
-	$(SIGNOFF_RUN) signoff/astc_lane.toml --out build/signoff/astc_lane
-	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift.sh astc_lane
-	CLOCK_DESIGN=astc_lane FLOW_VARIANT=$(FLOW_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
+	$(SIGNOFF_RUN) -D variant=$(LANE_VARIANT) signoff/astc_lane.toml --out build/signoff/astc_lane
+	FLOW_VARIANT=$(LANE_VARIANT) scripts/scan_shift.sh astc_lane
+	CLOCK_DESIGN=astc_lane FLOW_VARIANT=$(LANE_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
 
 signoff-top: | $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds
-	$(SIGNOFF_RUN) signoff/astc_encoder.toml --out build/signoff/astc_encoder
-	FLOW_VARIANT=$(FLOW_VARIANT) scripts/scan_shift.sh astc_encoder
-	FLOW_VARIANT=$(FLOW_VARIANT) scripts/flat_timing.sh
-	CLOCK_DESIGN=astc_encoder FLOW_VARIANT=$(FLOW_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
+	$(SIGNOFF_RUN) -D variant=$(FLOW_VARIANT) -D lane_variant=$(LANE_VARIANT) signoff/astc_encoder.toml --out build/signoff/astc_encoder
+	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) scripts/scan_shift.sh astc_encoder
+	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) scripts/flat_timing.sh
+	CLOCK_DESIGN=astc_encoder FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
 
 # bump feed points for the top's drop analysis, from its supply grid
 bumps: | $(TOP_RESULTS)/2_floorplan.odb

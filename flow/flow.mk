@@ -15,13 +15,15 @@ NUM_CORES ?= 8
 # not given on make's command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
-ORFS_LANE = $(ORFS) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_lane/config.mk
-ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_encoder/config.mk LANE_VARIANT=$(LANE_VARIANT)
-
+# The lane's runs are named by LANE_VARIANT, which is the top's own
+# FLOW_VARIANT unless it is given.
 LANE_VARIANT ?= $(FLOW_VARIANT)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_LANE = $(ORFS) FLOW_VARIANT=$(LANE_VARIANT) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_lane/config.mk
+ORFS_TOP = $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_encoder/config.mk LANE_VARIANT=$(LANE_VARIANT)
+
 LANE_RESULTS = $(FLOW_WORK)/results/asap7/astc_lane/$(LANE_VARIANT)
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/astc_encoder/$(FLOW_VARIANT)
 LANE_PLACED_ODB = $(LANE_RESULTS)/3_place.odb
@@ -70,11 +72,18 @@ lane-route: | $(LANE_RESULTS)/4_cts.odb
 $(LANE_RESULTS)/5_route.odb: | $(call before,$(LANE_RESULTS)/5_route.odb,$(LANE_RESULTS)/4_cts.odb)
 	$(ORFS_LANE) do-route
 
+# The final stage ends with a timing ECO on the routed and extracted
+# database (flow/scripts/eco_repair.tcl), after which the final report and
+# its extraction are made again.
+LANE_FINAL = $(ORFS_LANE) do-finish && \
+	$(ORFS_LANE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
+	$(ORFS_LANE) do-6_report
+
 lane-final: | $(LANE_RESULTS)/5_route.odb
-	$(ORFS_LANE) do-finish
+	$(LANE_FINAL)
 
 $(LANE_RESULTS)/6_final.odb: | $(call before,$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/5_route.odb)
-	$(ORFS_LANE) do-finish
+	$(LANE_FINAL)
 
 lane-gds: | $(LANE_RESULTS)/6_final.odb
 	$(ORFS_LANE) do-gds
@@ -131,11 +140,15 @@ top-route: | $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_route.odb: | $(call before,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/4_cts.odb)
 	$(ORFS_TOP) do-route
 
+TOP_FINAL = $(ORFS_TOP) do-finish && \
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
+	$(ORFS_TOP) do-6_report
+
 top-final: | $(TOP_RESULTS)/5_route.odb
-	$(ORFS_TOP) do-finish
+	$(TOP_FINAL)
 
 $(TOP_RESULTS)/6_final.odb: | $(call before,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/5_route.odb)
-	$(ORFS_TOP) do-finish
+	$(TOP_FINAL)
 
 top-gds: | $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds
 	$(ORFS_TOP) do-gds

@@ -53,7 +53,7 @@ foreach file $inputs {
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
 set library $platform/lib/NLDM
-set lane_default $root/build/flow/results/asap7/astc_lane/$variant
+set lane_default $root/build/flow/results/asap7/astc_lane/[expr {[info exists ::env(LANE_VARIANT)] ? $::env(LANE_VARIANT) : $variant}]
 define_corners slow fast
 foreach {corner process} {slow SS fast FF} {
     set files {}

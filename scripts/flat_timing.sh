@@ -12,9 +12,10 @@ fi
 variant=${FLOW_VARIANT:-base}
 results=$root/build/flow/results/asap7
 top_netlist=${1:-$results/astc_encoder/$variant/6_final.v}
-lane_netlist=${2:-$results/astc_lane/$variant/6_final.v}
+lane_variant=${LANE_VARIANT:-$variant}
+lane_netlist=${2:-$results/astc_lane/$lane_variant/6_final.v}
 top_spef=${3:-$results/astc_encoder/$variant/6_final.spef}
-lane_spef=${4:-$results/astc_lane/$variant/6_final.spef}
+lane_spef=${4:-$results/astc_lane/$lane_variant/6_final.spef}
 work=$root/build/flat_timing
 timeout_minutes=${FLAT_TIMING_TIMEOUT:-30}
 

@@ -8,7 +8,7 @@ design=${1:-}
 variant=${FLOW_VARIANT:-base}
 results=$root/build/flow/results/asap7
 netlist=${2:-$results/$design/$variant/6_final.v}
-lane_netlist=${3:-$results/astc_lane/$variant/6_final.v}
+lane_netlist=${3:-$results/astc_lane/${LANE_VARIANT:-$variant}/6_final.v}
 work=$root/build/scan_shift/$design
 timeout_minutes=${SCAN_SHIFT_TIMEOUT:-120}
 
