@@ -134,6 +134,15 @@ WNS and TNS are setup figures in ps.
      - 0
      - 0 (router), drc check passed
      - 8,710 cell area in 13,887 core
+   * - :doc:`r13_top_north_clock`
+     - astc_encoder
+     - detailed routing
+     - +89.4 (placed), -2.4 (tree), +0.23 (global route)
+     - 
+     - -18.8 (tree), -32.8 (global route), 788 buffers
+     - 0
+     - running
+     - 34,762 instances placed
 
 .. toctree::
    :hidden:
@@ -150,3 +159,4 @@ WNS and TNS are setup figures in ps.
    r10_lane_place_rows
    r11_top_clock_trunks
    r12_lane_route_signoff
+   r13_top_north_clock

@@ -19,52 +19,58 @@ clocking, the [interface](doc/interface.rst), the bit-exact
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and both
-testbenches are complete and pass, with mutants and coverage passing at both
-levels. Both levels are placed at 889 ps with no failing path: the lane with
-30.9 ps to spare (r10) and the top with 21.5 ps (r08). The lane's clock tree
-and global route close setup and hold after repair, with no overflow (r10). The top's first clock tree
-failed in hold repair, because its register arrivals spread by 130 ps (r08).
-Detailed routing of the lane was still running when these figures were
-taken; GDS and the sign-off runs of both levels have not been run.
+The design is **not signed off**. The RTL is frozen at commit `c506214`:
+the last change kept `blk_ready` off the output buffer's clock gates, after
+the top's first trunk clock tree showed it failing setup there (r11). The
+reference model and both testbenches pass, with mutants and coverage passing
+at both levels; coverage has run in CI since the freeze.
+
+The lane is routed to GDS with no DRC violation and has had a whole sign-off
+run (r12). It passed 24 checks, IR drop among them at 0.497% against its
+0.5% share, and failed two: setup by 26.1 ps at 12 endpoints once extracted,
+which a timing ECO on the routed database is taking, and the `rtl` check,
+which pairs 143 of the RTL's registers with none in the netlist (listed in
+signoff/pending). The top's clock now runs on trunks of its own from a port
+in the middle of the north edge (r13): after the tree it misses only the
+resolve port, whose inputs fall between a hold and a setup check about
+20 ps apart, because 5% variation over 700 ps of insertion lands on both.
+The top is in detailed routing at the time of writing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane, SS, 5% OCV | 889 ps, WNS no worse than -45 ps at placement | +30.9 ps placed | r10 |
-| clock, lane, after the tree and global route | 889 ps | +0.79 ps after the tree, +0.25 ps after global route (flow repair) | r10 |
-| clock, top | 889 ps, WNS no worse than -45 ps at placement | +21.5 ps placed | r08 |
-| hold, lane | 0 ps | +15 ps after the tree and after global route, 5,896 + 175 hold buffers (flow estimate) | r10 |
-| hold, top | 0 ps | -136 ps after the tree (fast corner); repair stopped | r08 |
-| routing, lane | no overflow, no DRC | 0 overflow at global route, M2 at 52%; detailed routing not finished | r10 |
+| clock, lane, SS, 5% OCV | 889 ps | -26.1 ps at 12 endpoints, extracted (sign-off) | r12 |
+| hold, lane | 0 ps | +7.0 ps (sign-off, FF) | r12 |
+| clock, top, after the tree | 889 ps | -2.4 ps at 2 resolve inputs (estimate) | r13 |
+| hold, top, after the tree | 0 ps | -18.8 ps at 116 ends, 114 of them resolve inputs (estimate) | r13 |
+| routing, lane | no overflow, no DRC | 0 DRC after 8 router passes | r12 |
+| routing, top | no overflow | 0 overflow at global route, 5.9% of resources | r11, r13 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
-| mutants | 26 of 30 and 14 of 20 at each level | top 27 of 30 and 17 of 20; lane 27 of 30 and 19 of 20 | signoff `mutants` |
-| coverage | 90% of lines and branches | top and lane pass, with exclusions and reasons in signoff/ | signoff `coverage` |
+| mutants | 85% of 30 and 70% of 20 at each level | lane 90% and 95% (r12); top passes | signoff `mutants` |
+| coverage | 90% of lines and branches | lane 100% and 100% (r12); top passes, with exclusions and reasons in signoff/ | signoff `coverage` |
 | lane count | 12 to 16 | 12 | r01 |
-| cells | about 327,000 placed | lane 56,324 placed, top 25,954, about 702,000 in all | r10, r08 |
-| lane outline | 2:3 at 58% | 147.0 x 98.0 um die, 57.2% after placement | r10 |
+| cells | about 327,000 placed | lane 57,948 synthesized, 63,894 placed (r12); top 34,762 placed with taps (r13) | r12, r13 |
+| lane outline | 2:3 at 58% | 147.0 x 98.0 um die, 63.1% after routing | r12 |
 | channels | at most 12 um | 4 um with hard blockages | r08 |
-| SLVT share | at most 25% per level | lane 18.8%, top 9.3% | r10, r08 |
-| static IR drop | 0.5% lane, 2.5% top | not run | |
-| DRC, LVS, sign-off | SIGNOFF PASS per level | not run | |
+| SLVT share | at most 25% per level | lane 18.8% (r10 placed), top 9.3% (r08) | r10, r08 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.497% with the workload's 10.5 mW; top not run | r12 |
+| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: drc and lvs pass, SIGNOFF FAIL on slack and rtl; top not run | r12 |
 
-The bench, mutant and coverage figures come from the commit that carries
-this README. The flow runs name their commits in their records; r07 ran on
-the database of r06 (commit b568317).
+The bench, mutant and coverage figures of the top come from the commit that
+carries this README. The flow runs name their commits in their records.
 
 Closed: specification with its design review, model with a decoder check of
-every packed block, RTL of both levels, testbenches passing on the RTL,
-mutants and coverage of both levels, constraints by mode, floorplan, power grid
-and scan stitching scripts, both levels placed at 889 ps with their
-floorplan targets met, and the floorplan and early sign-off checks in CI.
+every packed block, RTL of both levels (frozen), testbenches passing on the
+RTL, mutants and coverage of both levels, constraints by mode, floorplan,
+power grid, scan stitching and clock tree scripts, the lane to GDS, and the
+floorplan and early sign-off checks in CI.
 
 Open, with their figures in signoff/pending and the runs record:
-- the top's clock tree: the plan's trunk along the spine with a tap per lane
-  pair in place of one balanced tree, and views from the routed lane,
-- the lane's size, 2.3 times the plan (r01), which sets the total near
-  702,000 placed cells,
-- detailed routing, GDS, sign-off, IR drop and the hand-off views of both
-  levels.
+- the lane's setup miss (ECO running) and its `rtl` check,
+- the top's resolve port window, its detailed routing, GDS and sign-off run,
+  flat timing and the scan shift simulation on the routed netlists,
+- the lane's size, 2.2 times the plan (r01), which sets the total near
+  730,000 placed cells.
 
 ## Tools
 
