@@ -262,7 +262,9 @@ holds the resolve port, the two tile banks facing a shared logic column, the
 probe with the two shortlist banks stacked, the spine stages at the centre of
 each lane pair, and at the east end the select unit, the packer and the
 output FIFO with its pins facing the packer. The resolve port is on the west
-edge and the block port on the east. Top signals use M1 to M7.
+edge and the block port on the east, and the clock pin is on the north edge
+in the channel between the two middle lane columns. Top signals use M1 to
+M7.
 
 Power
 -----

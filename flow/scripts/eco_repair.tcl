@@ -54,7 +54,33 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
 detailed_placement
 check_placement -verbose
 
-# Nets whose cells changed or moved, or whose pins changed, are routed again.
+# Nets whose cells changed or moved, or whose pins changed, are routed
+# again, and so are the nets of every cell within 1 um of a changed cell: a
+# new master next door can take a pin's only access point, and the router
+# then stops (DRT-1231) on a net whose wires it was told to keep.
+set changed {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
+        lappend changed $inst
+    }
+}
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set near [dict create]
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+            dict set near [$other getName] 1
+        }
+    }
+}
+puts "cells changed: [llength $changed], cells near them: [dict size $near]"
+
 set touched {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -62,8 +88,7 @@ foreach net [$block getNets] {
     set again [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
     if {!$again} {
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
+            if {[dict exists $near [[$iterm getInst] getName]]} {
                 set again 1
                 break
             }

@@ -91,6 +91,11 @@ decoder.
 | `make xcheck` | four-state simulation of the whole encoder in Icarus |
 | `make lane-place top-place` | the flow of each level through placement (also `-cts`, `-route`, `-final`, `-gds`) |
 | `make signoff` | every level to GDS, then sign-off with `--record` and the post-layout scripts; hours, outside CI |
+| `make bumps` | regenerates the top's bump feed points for the drop analysis from its supply grid |
+
+`FLOW_VARIANT=NAME` names a run's folder under build/flow, and
+`LANE_VARIANT=NAME` the lane run that the top takes its views from (the
+top's own name unless given).
 | `make check-lane-floorplan` | holds the placed lane to the floorplan and scan targets |
 | `make early-lane early-top` | sign-off's early checks of the constraints and taps |
 
