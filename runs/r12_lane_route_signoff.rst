@@ -77,8 +77,35 @@ thresholds only and reroutes just the nets of the cells it changed. The
 ``rtl`` failure says the final netlist is not matched register for register
 with the RTL. The final netlist is proved equal to the synthesized one
 (``equiv``) and passes the lane testbench from random starts (``gatesim``),
-so the question is how synthesis renamed or merged the 143 registers; its
-diagnosis is open.
+so the question was how synthesis renamed or merged the 143 registers.
+
+Slang reads every unpacked register array as a memory, and the memory
+passes join words that are written together and drop constant bits before
+the flops get their names (``p2_last[13]`` became ``p2_last[0][13]``, and
+``u_weights.divisor[p][k]`` holds the RTL's bit k+1). The check pairs
+registers by name, so these lost their partners, and every register that
+reads them, or whose clock gate's enable does, was reported as differing:
+
+=====================================================  ========  ============
+group                                                  RTL only  netlist only
+=====================================================  ========  ============
+stage arrays ``p1_last``, ``p2_first``, ``p2_last``    29        29
+``u_weights.span`` words joined                        26        26
+``u_weights.divisor`` bit 0 dropped and renumbered     2         0
+case tables in the modes unit (new address flops)      0         12
+constant, merged and unread bits                       80        0
+``u_weights.texel`` (reads flops tied to 1)            6         6
+=====================================================  ========  ============
+
+With the renamed registers listed, the same r10 netlist proved 7,531 of
+7,535 registers and the random runs found no difference. The synthesis hook
+now maps register arrays to flops straight after elaboration
+(``SYNTH_ARRAYS_AS_FLOPS`` in the lane's settings), and signoff/astc_lane.toml
+lists under ``[[retimed]]`` the registers that synthesis still removes, each
+with its reason. On a scratch synthesis with both the check passed (7,419 of
+7,588 registers proved, 169 on random runs, 1,092 s). r10's own netlist keeps
+failing until the lane is synthesized again; it was not re-run through
+placement and routing with the hook.
 
 The IR check passed with the lane fed over its 18 M6 pin shapes of each
 rail, with the workload's power.

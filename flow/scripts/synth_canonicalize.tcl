@@ -22,3 +22,14 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 }
 
 hierarchy -check -top $::env(DESIGN_NAME)
+
+# Register arrays as plain flops
+# Slang reads an unpacked register array as a memory. Yosys would then drop
+# its constant bits and join words written together into one wide word before
+# it names the flops (p2_last[13] becomes p2_last[0][13]), so the netlist's
+# register names would no longer be the RTL's. The arrays are mapped here,
+# ahead of those passes, and every flop keeps its array name and index.
+if {[info exists ::env(SYNTH_ARRAYS_AS_FLOPS)]} {
+    memory_collect
+    memory_map
+}
