@@ -71,9 +71,21 @@ drc. Two failed:
            note: 73 registers of the final netlist have no partner
 
 The slack miss is in the error unit and appeared only with extracted
-parasitics: global route had left +0.25 ps. It is taken by a timing ECO on
-the routed database (flow/scripts/eco_repair.tcl), which resizes and swaps
-thresholds only and reroutes just the nets of the cells it changed. The
+parasitics: global route had left +0.25 ps. A timing ECO on the routed
+database (flow/scripts/eco_repair.tcl) resizes and swaps thresholds only and
+reroutes the nets of the cells it changed. On a copy of r10 (variant
+``r10e``, 6 threads) it closed setup by 12 resizes, 11 of them threshold
+swaps, and 8 pin swaps (WNS +3.9 ps on the extracted parasitics), but the
+router stopped three times about 25 minutes in:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin result\[157\]$_DFF_P_/SE does not have access point
+
+Routing the nets of every cell within 1 um of a changed cell again (864
+nets), and then keeping every register's master, did not move it. Whether
+the router fails on this database with no edit at all was not tried, so the
+lane's signed-off figures are still those of r10. The
 ``rtl`` failure says the final netlist is not matched register for register
 with the RTL. The final netlist is proved equal to the synthesized one
 (``equiv``) and passes the lane testbench from random starts (``gatesim``),

@@ -53,3 +53,21 @@ at -18.8 ps of hold with setup at -2.4 ps:
 The port's window can only widen with less insertion delay, and most of what
 is left is the lane's own (259 ps) and the 83 ps that the clock takes from
 its port down the channel, driven by the port's BUFx2.
+
+Detailed routing
+----------------
+
+Detailed routing (5 threads) went from 10,466 violations after the first
+pass to 1,403, 935, 148, 124, 120 and 119, and was still in its eighth pass
+when this record was written, with the rest on M5 near the straps and pins:
+
+.. code-block:: text
+
+   Viol/Layer          M3     M4     M5     M6
+   Metal Spacing        0      9     63      6
+   Short                5      5      9      0
+   eolKeepOut           0      0     23      0
+
+Not yet run for this top: the final stage and its ECO, GDS, sign-off, flat
+timing, the scan shift simulation and the clock report on the routed
+netlist.

@@ -141,7 +141,7 @@ WNS and TNS are setup figures in ps.
      - 
      - -18.8 (tree), -32.8 (global route), 788 buffers
      - 0
-     - running
+     - 119 after pass 7, routing
      - 34,762 instances placed
 
 .. toctree::

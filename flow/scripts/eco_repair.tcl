@@ -45,9 +45,13 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Sizing, pin swaps and threshold swaps only, so that no net is split
+# Sizing, pin swaps and threshold swaps only, so that no net is split. The
+# registers keep their masters: a larger flop where a small one was routed
+# left its scan enable pin without an access point (DRT-1231).
+set_dont_touch [get_cells -of_objects [all_registers -clock_pins]]
 repair_timing -setup -setup_margin 3 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 3 -verbose
+unset_dont_touch [get_cells -of_objects [all_registers -clock_pins]]
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -27,14 +27,18 @@ at both levels; coverage has run in CI since the freeze.
 
 The lane is routed to GDS with no DRC violation and has had a whole sign-off
 run (r12). It passed 24 checks, IR drop among them at 0.497% against its
-0.5% share, and failed two: setup by 26.1 ps at 12 endpoints once extracted,
-which a timing ECO on the routed database is taking, and the `rtl` check,
-which pairs 143 of the RTL's registers with none in the netlist (listed in
-signoff/pending). The top's clock now runs on trunks of its own from a port
-in the middle of the north edge (r13): after the tree it misses only the
-resolve port, whose inputs fall between a hold and a setup check about
-20 ps apart, because 5% variation over 700 ps of insertion lands on both.
-The top is in detailed routing at the time of writing.
+0.5% share, and failed two. Setup misses by 26.1 ps at 12 endpoints once
+extracted; a timing ECO on the routed database closes it (+3.9 ps), but its
+rerouting stops at a pin without an access point, so r10's figures stand.
+The `rtl` check pairs 143 of the RTL's registers with none, because
+synthesis renamed register arrays; the lane's next synthesis keeps their
+names, which passed the check on a scratch netlist. The top's clock now
+runs on trunks of its own from a port in the middle of the north edge
+(r13): after the tree it misses only the resolve port, whose inputs fall
+between a hold and a setup check about 20 ps apart, because 5% variation
+over 720 ps of insertion lands on both. The top was in detailed routing (119
+violations after seven passes) when this was written, so it has no GDS or
+sign-off run yet. Misses are listed in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,7 +47,7 @@ The top is in detailed routing at the time of writing.
 | clock, top, after the tree | 889 ps | -2.4 ps at 2 resolve inputs (estimate) | r13 |
 | hold, top, after the tree | 0 ps | -18.8 ps at 116 ends, 114 of them resolve inputs (estimate) | r13 |
 | routing, lane | no overflow, no DRC | 0 DRC after 8 router passes | r12 |
-| routing, top | no overflow | 0 overflow at global route, 5.9% of resources | r11, r13 |
+| routing, top | no overflow, no DRC | 0 overflow at global route (5.8% used); 119 router violations after seven passes, routing | r13 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
 | mutants | 85% of 30 and 70% of 20 at each level | lane 90% and 95% (r12); top passes | signoff `mutants` |
@@ -66,7 +70,8 @@ power grid, scan stitching and clock tree scripts, the lane to GDS, and the
 floorplan and early sign-off checks in CI.
 
 Open, with their figures in signoff/pending and the runs record:
-- the lane's setup miss (ECO running) and its `rtl` check,
+- the lane's setup miss (the ECO's rerouting) and its `rtl` check (the next
+  synthesis),
 - the top's resolve port window, its detailed routing, GDS and sign-off run,
   flat timing and the scan shift simulation on the routed netlists,
 - the lane's size, 2.2 times the plan (r01), which sets the total near
