@@ -68,6 +68,22 @@ when this record was written, with the rest on M5 near the straps and pins:
    Short                5      5      9      0
    eolKeepOut           0      0     23      0
 
+The router's report after pass 5 puts them along the north row's inner
+edge (y 191.8 to 192.0 um), where signal wires reach the lanes' M5 pins
+between the top's VSS shapes on M5 and the lanes' M4 obstructions:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:chain_best_error\[148\] net:VSS
+           bbox = (137.3280, 191.8170) - (137.3520, 191.8450) on Layer M5
+   violation type: Metal Spacing
+           srcs: inst:gen_lanes\[0\].u_lane net:chain_best_error\[147\]
+           bbox = (137.4130, 191.9280) - (137.5130, 191.9700) on Layer M4
+
+Keeping the top's M5 straps back from the lane edges, or a wider halo there,
+is the next change; it was not tried.
+
 Not yet run for this top: the final stage and its ECO, GDS, sign-off, flat
 timing, the scan shift simulation and the clock report on the routed
 netlist.
