@@ -23,6 +23,15 @@ setup after global route repair          not run       +0.23 ps
 hold after global route repair           -125.8 ps     -32.8 ps, 265 buffers
 =======================================  ============  ===================
 
+The floorplan check (``make check-top-floorplan``) now holds the clock pin
+to the middle channel of the north edge. It passes on this placement and
+fails on r11's, whose clock pin is on the west edge:
+
+.. code-block:: text
+
+   PASS pins: clk: 1 pins, 0 off the north edge from 451.218 to 455.184 um
+   FAIL pins: clk: 1 pins, 1 off the north edge from 451.218 to 455.184 um clk
+
 .. image:: pictures/astc_encoder_clock_r11.png
 
 The clock now comes down the channel between the two middle lane columns,
