@@ -31,8 +31,10 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# lanes: the M7 straps drop onto their M6 pins
-define_pdn_grid -name lanes -voltage_domains CORE -macro -cells astc_lane
+# Lanes: the M7 straps drop onto their M6 pins. The spine's M5 and M6
+# straps keep 1 um from a lane, because a strap along the
+# lane's edge left the router no room to reach the M5 pins there.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells astc_lane -halo {1 1 1 1}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: their M4 supply lines meet the M5 straps that cross them
