@@ -135,7 +135,7 @@ proc set_pads {root count} {
     lassign [$root getLocation] x y
     while {$have < $count} {
         set net [[$root findITerm $input] getNet]
-        set output [odb::dbNet_create $block ${stem}_$have]
+        set output [odb::dbNet_create $block ${stem}_${have}_net]
         $output setSigType CLOCK
         set pad [odb::dbInst_create $block $::pad_master ${stem}_$have]
         $pad setLocation $x $y

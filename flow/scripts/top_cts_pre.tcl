@@ -29,8 +29,10 @@ proc new_buffer {name master x y input output} {
     return $inst
 }
 
+# A net takes its driver's name with the suffix _net: Verilog has one name
+# space for wires and instances.
 proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -206,7 +208,7 @@ for {set column 0} {$column < $column_count} {incr column} {
 # The tree builder builds the register trees and every gated tree.
 set tree_nets {}
 for {set column 0} {$column < $column_count} {incr column} {
-    lappend tree_nets clk_registers_$column
+    lappend tree_nets [[[[$block findInst clk_registers_$column] findITerm Y] getNet] getName]
 }
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
