@@ -83,10 +83,14 @@ set x [expr {$x + $wide_width + 16}]
 place_macro -macro_name [[lindex $tile_banks 1] getName] -location [list $x $sram_bottom] -orientation R0
 
 # The probe sits east of the tile banks, with its two shortlist banks
-# stacked and their pins facing it.
+# stacked and their pins facing it. The banks stand 1 um apart, because
+# abutted, the lowest pin of the upper bank lies 48 nm from the lower
+# bank's M4 obstruction and its wire breaks the spacing rule.
 set x [expr {$x + $wide_width + 30}]
-place_macro -macro_name [[lindex $shortlist 0] getName] -location [list $x $sram_bottom] -orientation R0
-place_macro -macro_name [[lindex $shortlist 1] getName] -location [list $x [expr {$sram_bottom + $narrow_height}]] -orientation R0
+set bank_gap 1.08
+set shortlist_bottom [expr {$sram_bottom - $bank_gap / 2}]
+place_macro -macro_name [[lindex $shortlist 0] getName] -location [list $x $shortlist_bottom] -orientation R0
+place_macro -macro_name [[lindex $shortlist 1] getName] -location [list $x [expr {$shortlist_bottom + $narrow_height + $bank_gap}]] -orientation R0
 
 # The output FIFO closes the spine at the east end, its pins facing the
 # packer. The last 10 um hold the block port's output buffer.
