@@ -45,13 +45,34 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# SRAM clock pins that a gated leaf clocks move to the register tree (r14
+# had both tile banks on a write queue's gated clock).
+source $::env(FLOW_DIR)/scripts/sram_clock.tcl
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+        lappend sram_clock_pins [$inst findITerm clk]
+    }
+}
+if {[llength $sram_clock_pins] > 0} {
+    puts "SRAM clock pins moved: [connect_sram_clocks $block $sram_clock_pins]"
+}
+
 # Sizing, pin swaps and threshold swaps only, so that no net is split. The
 # registers keep their masters: a larger flop where a small one was routed
 # left its scan enable pin without an access point (DRT-1231).
 set_dont_touch [get_cells -of_objects [all_registers -clock_pins]]
+
+# Slew and load limits first, since the extracted wires are longer than
+# placement's estimate (r14: 15 outputs over 320 ps, on long nets to the
+# lanes).
+repair_design -verbose
 repair_timing -setup -setup_margin 3 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 3 -verbose
 unset_dont_touch [get_cells -of_objects [all_registers -clock_pins]]
+
+# Hold buffers go in front of registers, which the resizer refuses for a
+# register that is dont_touch (RSZ-3009).
+repair_timing -hold -hold_margin 3 -verbose
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -116,11 +137,60 @@ if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
     lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$route_args
+
+# A kept net that the router rips up beside a rerouted one has no access
+# points for its pins, and the router stops (DRT-1231). The nets of the cell
+# that it names, and of the cells within 1 um of it, then lose their wires
+# too, and the router runs again.
+proc destroy_wires_near {block inst reach} {
+    set box [$inst getBBox]
+    set count 0
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+        if {[$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+set route_attempts 1
+while {1} {
+    utl::teeStringBegin
+    set route_failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$route_args} route_error]
+    set route_log [utl::teeStringEnd]
+    if {!$route_failed} break
+    if {$route_attempts >= 4 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $route_log -> stopped_at]} {
+        error $route_error
+    }
+    set stopped_inst [$block findInst $stopped_at]
+    if {$stopped_inst eq "NULL"} {
+        error "$route_error: no cell $stopped_at"
+    }
+    puts "router stopped at $stopped_at, attempt $route_attempts: [destroy_wires_near $block $stopped_inst $reach] nets routed again"
+    incr route_attempts
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# A net that shares its name with an instance gets the suffix _net, since
+# Verilog has one name space for both (the clock scripts of r14 named each
+# buffer and its output alike).
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed: $renamed"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
