@@ -43,10 +43,10 @@ modes = ["func"]
 reason = "the outside reset is asserted asynchronously and released through the two-stage synchronizer"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "astc_lane/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "scan flops and chains are added by the flow after synthesis, and each lane's scan inputs, tied low in the RTL, are joined to the end of their spine segment"
 
 # coverage
 [[coverage.exclude]]
