@@ -38,6 +38,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
 
 # synthesis
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_canonicalize.tcl
+export SYNTH_ARRAYS_AS_FLOPS = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
