@@ -122,9 +122,15 @@ if {$parasitics} {
         foreach name $listed($section) {
             set loads 1
             set pin [get_pins -quiet $name]
+            set net NULL
             if {[llength $pin] == 1} {
+                set net [$pin net]
+            }
+            if {[llength $pin] == 1 && ($net eq "NULL" || $net eq "")} {
                 set loads 0
-                set connected [[get_nets -of_objects $pin] connected_pin_iterator]
+            } elseif {[llength $pin] == 1} {
+                set loads 0
+                set connected [$net connected_pin_iterator]
                 while {[$connected has_next]} {
                     if {[[$connected next] is_load]} {
                         incr loads
