@@ -271,7 +271,9 @@ Power
 
 Each lane has M1 and M2 rails and M5 and M6 straps. The top adds M7 straps
 dropping onto the lanes' M6 pins and the spine grid, and the M8 and M9 grid
-fed at the chip's bumps, 50 um apart for each rail. A bump is modelled as
+fed at the chip's bumps, 50 um apart for each rail. The spine's M5 and M6
+straps stop 1 um short of the lanes, which leaves the row of lane pins
+along each lane's edge free for signal wires. A bump is modelled as
 feed points along the M9 straps under its 16 um pad. The 3% static drop is
 split as 0.5% inside the lane and 2.5% at the top, since the drops of the
 two levels add. For the analysis the 256x128 macros take 4 mW each and the
