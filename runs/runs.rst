@@ -144,6 +144,16 @@ WNS and TNS are setup figures in ps.
      - 119 after pass 7, routing
      - 34,762 instances placed
 
+   * - :doc:`r14_top_route_signoff`
+     - astc_encoder
+     - GDS, sign-off
+     - +52.6 (placed), -56.0 at one scan input (global route), met (sign-off)
+     - 0 (sign-off)
+     - -12.4 (tree), -21.1 (global route), -15.9 at FF (sign-off)
+     - 0
+     - 1 (router); drc passed on 546 of 2,730 windows
+     - 41,337 instances without fill
+
 .. toctree::
    :hidden:
 
@@ -160,3 +170,4 @@ WNS and TNS are setup figures in ps.
    r11_top_clock_trunks
    r12_lane_route_signoff
    r13_top_north_clock
+   r14_top_route_signoff

@@ -8,7 +8,7 @@ probe ranks a shortlist of candidate encodings, twelve hardened candidate
 lanes try them on a shared texel stream, and the top packs the least-error
 candidate. It is built as a hard macro in ASAP7 at 1.125 GHz (889 ps).
 
-![Top level after placement: twelve lanes in two rows around the spine](runs/pictures/astc_encoder_place_r08.png)
+![Top level after routing (r14): twelve lanes in two rows around the spine](runs/pictures/astc_encoder_route_r14.png)
 
 The specification is in [doc/](doc/plan.rst): the plan with floorplan and
 clocking, the [interface](doc/interface.rst), the bit-exact
@@ -28,37 +28,43 @@ at both levels; coverage has run in CI since the freeze.
 The lane is routed to GDS with no DRC violation and has had a whole sign-off
 run (r12). It passed 24 checks, IR drop among them at 0.497% against its
 0.5% share, and failed two. Setup misses by 26.1 ps at 12 endpoints once
-extracted; a timing ECO on the routed database closes it (+3.9 ps), but its
-rerouting stops at a pin without an access point, so r10's figures stand.
-The `rtl` check pairs 143 of the RTL's registers with none, because
-synthesis renamed register arrays; the lane's next synthesis keeps their
-names, which passed the check on a scratch netlist. The top's clock now
-runs on trunks of its own from a port in the middle of the north edge
-(r13): after the tree it misses only the resolve port, whose inputs fall
-between a hold and a setup check about 20 ps apart, because 5% variation
-over 720 ps of insertion lands on both. The top was in detailed routing (119
-violations after seven passes) when this was written, so it has no GDS or
-sign-off run yet. Misses are listed in signoff/pending.
+extracted; the timing ECO closes it (+3.9 ps), but its rerouting has not
+finished yet, so r10's figures stand. The `rtl` check pairs 143 of the
+RTL's registers with none, because synthesis renamed register arrays; the
+next synthesis of each level keeps their names.
+
+The top is routed to GDS (r14, one router violation left) and has had its
+first whole sign-off run. It passed 16 checks, LVS, bench, coverage and
+mutants among them, and setup at every corner. Its gate-level runs fail,
+because the tree hook had put both tile banks' clocks on a gated leaf; that
+is fixed in the scripts and in the ECO stage, which was still running on a
+copy of the database (r14e) at this writing. Hold misses by 15.9 ps at the
+resolve inputs, whose window is narrowed by 5% variation over about 600 ps
+of insertion. Every miss is listed with its figure and cause in
+signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane, SS, 5% OCV | 889 ps | -26.1 ps at 12 endpoints, extracted (sign-off) | r12 |
 | hold, lane | 0 ps | +7.0 ps (sign-off, FF) | r12 |
-| clock, top, after the tree | 889 ps | -2.4 ps at 2 resolve inputs (estimate) | r13 |
-| hold, top, after the tree | 0 ps | -18.8 ps at 116 ends, 114 of them resolve inputs (estimate) | r13 |
+| clock, top, SS, 5% OCV | 889 ps | met in both modes at every corner, extracted (sign-off) | r14 |
+| hold, top | 0 ps | -15.9 ps at 122 resolve inputs (sign-off, FF); -9.5 ps at `scan_in[15]` (SS) | r14 |
+| clock insertion and skew, top | port registers within 30 ps of the mean | 601.9 ps mean at SS, 50.5 ps skew; port registers within 18.4 ps (clock report PASS) | r14 |
 | routing, lane | no overflow, no DRC | 0 DRC after 8 router passes | r12 |
-| routing, top | no overflow, no DRC | 0 overflow at global route (5.8% used); 119 router violations after seven passes, routing | r13 |
+| scan shift, top | every chain shifts, then a functional reset | 24 chains of 3,995 or 3,996 flops (95,890), 0 mismatches, ports low after reset (`scripts/scan_shift.sh`) | r14 |
+| routing, top | no overflow, no DRC | 0 overflow at global route (5.8% used); 1 router violation after 64 passes, at the abutted shortlist banks | r14 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
 | mutants | 85% of 30 and 70% of 20 at each level | lane 90% and 95% (r12); top passes | signoff `mutants` |
 | coverage | 90% of lines and branches | lane 100% and 100% (r12); top passes, with exclusions and reasons in signoff/ | signoff `coverage` |
 | lane count | 12 to 16 | 12 | r01 |
-| cells | about 327,000 placed | lane 57,948 synthesized, 63,894 placed (r12); top 34,762 placed with taps (r13) | r12, r13 |
+| cells | about 327,000 placed | lane 57,948 synthesized, 63,894 placed (r12); top 41,337 instances routed, with taps and without fill (r14) | r12, r14 |
 | lane outline | 2:3 at 58% | 147.0 x 98.0 um die, 63.1% after routing | r12 |
 | channels | at most 12 um | 4 um with hard blockages | r08 |
 | SLVT share | at most 25% per level | lane 18.8% (r10 placed), top 9.3% (r08) | r10, r08 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.497% with the workload's 10.5 mW; top not run | r12 |
-| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: drc and lvs pass, SIGNOFF FAIL on slack and rtl; top not run | r12 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.497% with the workload's 10.5 mW (r12); top not judged, the workload fails on its final netlist (r14) | r12, r14 |
+| flat timing | met across the hierarchy | -26.1 ps setup at SS (in the lane), -15.1 ps hold at FF (a scan path between columns 4 and 5), `scripts/flat_timing.sh` FAIL | r14 |
+| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: drc and lvs pass, SIGNOFF FAIL on slack and rtl (r12); top: drc (546 of 2,730 windows) and lvs pass, SIGNOFF FAIL on 11 checks (r14) | r12, r14 |
 
 The bench, mutant and coverage figures of the top come from the commit that
 carries this README. The flow runs name their commits in their records.
@@ -66,14 +72,16 @@ carries this README. The flow runs name their commits in their records.
 Closed: specification with its design review, model with a decoder check of
 every packed block, RTL of both levels (frozen), testbenches passing on the
 RTL, mutants and coverage of both levels, constraints by mode, floorplan,
-power grid, scan stitching and clock tree scripts, the lane to GDS, and the
-floorplan and early sign-off checks in CI.
+power grid, scan stitching and clock tree scripts, both levels to GDS with a
+whole sign-off run each, and the floorplan and early sign-off checks in CI.
 
 Open, with their figures in signoff/pending and the runs record:
 - the lane's setup miss (the ECO's rerouting) and its `rtl` check (the next
   synthesis),
-- the top's resolve port window, its detailed routing, GDS and sign-off run,
-  flat timing and the scan shift simulation on the routed netlists,
+- the top's gate-level runs, power and drop (the tile banks' clocks, fixed
+  for the next run and in the ECO stage), its resolve port window, the
+  `rtl` check (the next synthesis), the lane abstract in its layout, and the
+  last router violation at the shortlist banks,
 - the lane's size, 2.2 times the plan (r01), which sets the total near
   730,000 placed cells.
 
@@ -97,11 +105,11 @@ decoder.
 | `make lane-place top-place` | the flow of each level through placement (also `-cts`, `-route`, `-final`, `-gds`) |
 | `make signoff` | every level to GDS, then sign-off with `--record` and the post-layout scripts; hours, outside CI |
 | `make bumps` | regenerates the top's bump feed points for the drop analysis from its supply grid |
+| `make check-lane-floorplan` | holds the placed lane to the floorplan and scan targets |
+| `make early-lane early-top` | sign-off's early checks of the constraints and taps |
 
 `FLOW_VARIANT=NAME` names a run's folder under build/flow, and
 `LANE_VARIANT=NAME` the lane run that the top takes its views from (the
 top's own name unless given).
-| `make check-lane-floorplan` | holds the placed lane to the floorplan and scan targets |
-| `make early-lane early-top` | sign-off's early checks of the constraints and taps |
 
 Make `build/` a link to a folder outside the checkout before long runs.
