@@ -179,3 +179,21 @@ port's registers, repaired slew (8 resizes, 1 buffer), and inserted 886
 hold buffers, leaving -3.7 ps at the resolve inputs. Its reroute of 9,976
 nets was in its first pass (4,632 violations at 90%) when this record was
 written, so r14e has no final database and no sign-off run.
+
+The lane's timing ECO
+---------------------
+
+The same stage ran again on the copy of the r10 lane (variant ``r10e``, 4
+threads) with the router's retry. Its repair matched r12's (12 resizes, 11
+of them threshold swaps, 8 pin swaps, setup from -26.1 to about +3.9 ps).
+The first routing attempt stopped after 53 minutes at the same pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin result\[157\]$_DFF_P_/SE does not have access point
+   router stopped at result\[157\]$_DFF_P_, attempt 1: 105 nets routed again
+
+That flop and its neighbours within 0.5 um were unchanged by the repair, so
+the stop does not come from the edit itself. The second attempt finished
+its first pass with 7,434 violations and no stop, and was then ended to
+give the top's ECO the cores, so the lane's figures stay r12's.
