@@ -34,8 +34,8 @@ RTL's registers with none, because synthesis renamed register arrays; the
 next synthesis of each level keeps their names.
 
 The top is routed to GDS (r14, one router violation left) and has had its
-first whole sign-off run. It passed 16 checks, LVS, bench, coverage and
-mutants among them, and setup at every corner. Its gate-level runs fail,
+first whole sign-off run. It passed 18 checks, DRC, LVS, bench, coverage
+and mutants among them, and setup at every corner. Its gate-level runs fail,
 because the tree hook had put both tile banks' clocks on a gated leaf; that
 is fixed in the scripts and in the ECO stage, which was still running on a
 copy of the database (r14e) at this writing. Hold misses by 15.9 ps at the
