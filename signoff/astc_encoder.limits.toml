@@ -74,3 +74,9 @@ max = 144
 [[goal]]
 figure = "bench_cycles_per_block_4x4"
 max = 80
+
+# outline at RTL freeze: six lanes a row with 4 um channels, two rows and
+# the spine of upright SRAMs (264,936 um2), with 2% for resynthesis
+[[goal]]
+figure = "die_area_um2"
+max = 270000

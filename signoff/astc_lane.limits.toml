@@ -24,3 +24,9 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at RTL freeze: 2:3 at 58% starting utilization of the
+# scan-inserted cells (147.0 x 98.0 um, 14,412 um2), with 2% for resynthesis
+[[goal]]
+figure = "die_area_um2"
+max = 14700
