@@ -24,6 +24,12 @@ if {![info exists ::env(SCAN_ENABLE_FREE)]} {
     set_multicycle_path -hold 10 -from [get_ports scan_en]
 }
 
+# The flow splits nets of many sinks before it times them; sign-off judges
+# fanout by the library's limits alone.
+if {[info exists ::env(FLOW_MAX_FANOUT)]} {
+    set_max_fanout $::env(FLOW_MAX_FANOUT) [current_design]
+}
+
 # port environment
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]

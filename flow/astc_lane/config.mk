@@ -50,3 +50,13 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 15
+# The routed lane read up to 27 ps worse than at global route, on nets of
+# long wire to many sinks (r12), so repair keeps that much in hand.
+export SETUP_SLACK_MARGIN = 20
+# Nets of more than 24 sinks are split by repair_design: one register fanned
+# out to 81 sinks through a single buffer, whose far sink came 150 ps late
+# once extracted (r12).
+export FLOW_MAX_FANOUT = 24
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_layers.tcl
