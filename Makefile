@@ -54,7 +54,7 @@ signoff-lane: | $(LANE_RESULTS)/6_final.gds
 	FLOW_VARIANT=$(LANE_VARIANT) scripts/scan_shift.sh astc_lane
 	CLOCK_DESIGN=astc_lane FLOW_VARIANT=$(LANE_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
 
-signoff-top: | $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds
+signoff-top: | $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_LIBS)
 	$(SIGNOFF_RUN) -D variant=$(FLOW_VARIANT) -D lane_variant=$(LANE_VARIANT) signoff/astc_encoder.toml --out build/signoff/astc_encoder
 	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) scripts/scan_shift.sh astc_encoder
 	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) scripts/flat_timing.sh

@@ -22,16 +22,18 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_LANE = $(ORFS) FLOW_VARIANT=$(LANE_VARIANT) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_lane/config.mk
-ORFS_TOP = $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_encoder/config.mk LANE_VARIANT=$(LANE_VARIANT)
+ORFS_TOP_ALL = $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_encoder/config.mk LANE_VARIANT=$(LANE_VARIANT)
+# The top reads the lane's early timing views up to routing, and the routed
+# lane's from its final stage on.
+ORFS_TOP = $(ORFS_TOP_ALL) LANE_VIEW_STAGE=$(LANE_EARLY_STAGE)
+ORFS_TOP_FINAL = $(ORFS_TOP_ALL) LANE_VIEW_STAGE=6_final
 
 LANE_RESULTS = $(FLOW_WORK)/results/asap7/astc_lane/$(LANE_VARIANT)
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/astc_encoder/$(FLOW_VARIANT)
+LANE_PINS_ODB = $(LANE_RESULTS)/3_2_place_iop.odb
 LANE_PLACED_ODB = $(LANE_RESULTS)/3_place.odb
 TOP_PLACED_ODB = $(TOP_RESULTS)/3_place.odb
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
-
-# Stage of the lane that the top reads as its abstract
-LANE_ABSTRACT_SOURCE ?= 6_final
 
 # $(call before,RESULT,PREVIOUS): PREVIOUS, but only while RESULT is missing
 before = $(if $(wildcard $(1)),,$(2))
@@ -54,11 +56,18 @@ lane-floorplan: | $(LANE_RESULTS)/1_synth.odb
 $(LANE_RESULTS)/2_floorplan.odb: | $(call before,$(LANE_RESULTS)/2_floorplan.odb,$(LANE_RESULTS)/1_synth.odb)
 	$(ORFS_LANE) do-floorplan
 
-lane-place: | $(LANE_RESULTS)/2_floorplan.odb
-	$(ORFS_LANE) do-place
+# The pins are placed after a first global placement, and the abstract is written
+# from there.
+$(LANE_PINS_ODB): | $(call before,$(LANE_PINS_ODB),$(LANE_RESULTS)/2_floorplan.odb)
+	$(ORFS_LANE) do-3_1_place_gp_skip_io do-3_2_place_iop
 
-$(LANE_PLACED_ODB): | $(call before,$(LANE_PLACED_ODB),$(LANE_RESULTS)/2_floorplan.odb)
-	$(ORFS_LANE) do-place
+LANE_PLACE = $(ORFS_LANE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+lane-place: | $(LANE_PINS_ODB)
+	$(LANE_PLACE)
+
+$(LANE_PLACED_ODB): | $(call before,$(LANE_PLACED_ODB),$(LANE_PINS_ODB))
+	$(LANE_PLACE)
 
 lane-cts: | $(LANE_PLACED_ODB)
 	$(ORFS_LANE) do-cts
@@ -91,19 +100,44 @@ lane-gds: | $(LANE_RESULTS)/6_final.odb
 $(LANE_RESULTS)/6_final.gds: | $(call before,$(LANE_RESULTS)/6_final.gds,$(LANE_RESULTS)/6_final.odb)
 	$(ORFS_LANE) do-gds
 
-# Lane views for the top: the abstract LEF and one Liberty view for each
-# corner, each written in a session of its own (flow/scripts/write_views.tcl)
+# Lane views for the top. The abstract LEF is written once, as soon as the
+# lane's pins are placed, so that the top can be laid out while the lane
+# routes. Timing
+# views are written for one corner a session (flow/scripts/write_views.tcl):
+# early ones from the lane's tree, which the top's placement, tree and
+# routing read, and final ones from the routed lane, which the top's final
+# stage and sign-off read. The final stage also checks that the routed lane
+# fits the abstract.
 LANE_VIEWS = $(LANE_RESULTS)/astc_lane.lef
 LANE_VIEW_CORNERS = slow fast typ
-LANE_ABSTRACT = $(foreach corner,$(LANE_VIEW_CORNERS),$(ORFS_LANE) run CORNERS=$(corner) \
-	VIEW_SOURCE=$(LANE_ABSTRACT_SOURCE) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/write_views.tcl \
-	RUN_LOG_NAME_STEM=views_$(corner) &&) true
+LANE_EARLY_STAGE = 4_cts
+LANE_EARLY_LIBS = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_RESULTS)/astc_lane_$(LANE_EARLY_STAGE)_$(corner).lib)
+LANE_FINAL_LIBS = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_RESULTS)/astc_lane_$(corner).lib)
+lane_views = $(foreach corner,$(LANE_VIEW_CORNERS),$(ORFS_LANE) run CORNERS=$(corner) \
+	VIEW_SOURCE=$(1) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/write_views.tcl \
+	RUN_LOG_NAME_STEM=views_$(1)_$(corner) &&) true
+LANE_ABSTRACT = $(ORFS_LANE) run VIEW_SOURCE=3_2_place_iop VIEW_ABSTRACT=1 \
+	RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=abstract
 
-lane-abstract: | $(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb
+.PHONY: lane-abstract lane-early-views lane-views
+lane-abstract: | $(LANE_PINS_ODB)
 	$(LANE_ABSTRACT)
 
-$(LANE_VIEWS): | $(call before,$(LANE_VIEWS),$(LANE_RESULTS)/$(LANE_ABSTRACT_SOURCE).odb)
+$(LANE_VIEWS): | $(call before,$(LANE_VIEWS),$(LANE_PINS_ODB))
 	$(LANE_ABSTRACT)
+
+
+lane-early-views: | $(LANE_VIEWS) $(LANE_RESULTS)/$(LANE_EARLY_STAGE).odb
+	$(call lane_views,$(LANE_EARLY_STAGE))
+
+$(LANE_EARLY_LIBS) &: | $(call before,$(LANE_EARLY_LIBS),$(LANE_VIEWS) $(LANE_RESULTS)/$(LANE_EARLY_STAGE).odb)
+	$(call lane_views,$(LANE_EARLY_STAGE))
+
+lane-views: | $(LANE_VIEWS) $(LANE_RESULTS)/6_final.odb
+	$(call lane_views,6_final)
+
+$(LANE_FINAL_LIBS) &: | $(call before,$(LANE_FINAL_LIBS),$(LANE_VIEWS) $(LANE_RESULTS)/6_final.odb)
+	$(call lane_views,6_final)
 
 check-lane-floorplan: | $(LANE_PLACED_ODB)
 	$(ORFS_LANE) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
@@ -116,10 +150,10 @@ top-synth:
 $(TOP_SYNTH_NETLIST):
 	$(ORFS_TOP) do-yosys-canonicalize do-yosys
 
-top-floorplan: | $(TOP_SYNTH_NETLIST) $(LANE_VIEWS)
+top-floorplan: | $(TOP_SYNTH_NETLIST) $(LANE_VIEWS) $(LANE_EARLY_LIBS)
 	$(ORFS_TOP) do-1_synth do-floorplan
 
-$(TOP_RESULTS)/2_floorplan.odb: | $(call before,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_SYNTH_NETLIST) $(LANE_VIEWS))
+$(TOP_RESULTS)/2_floorplan.odb: | $(call before,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_SYNTH_NETLIST) $(LANE_VIEWS) $(LANE_EARLY_LIBS))
 	$(ORFS_TOP) do-1_synth do-floorplan
 
 top-place: | $(TOP_RESULTS)/2_floorplan.odb
@@ -140,21 +174,21 @@ top-route: | $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_route.odb: | $(call before,$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/4_cts.odb)
 	$(ORFS_TOP) do-route
 
-TOP_FINAL = $(ORFS_TOP) do-finish && \
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
-	$(ORFS_TOP) do-6_report
+TOP_FINAL = $(ORFS_TOP_FINAL) do-finish && \
+	$(ORFS_TOP_FINAL) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
+	$(ORFS_TOP_FINAL) do-6_report
 
-top-final: | $(TOP_RESULTS)/5_route.odb
+top-final: | $(TOP_RESULTS)/5_route.odb $(LANE_FINAL_LIBS)
 	$(TOP_FINAL)
 
-$(TOP_RESULTS)/6_final.odb: | $(call before,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/5_route.odb)
+$(TOP_RESULTS)/6_final.odb: | $(call before,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/5_route.odb $(LANE_FINAL_LIBS))
 	$(TOP_FINAL)
 
 top-gds: | $(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds
-	$(ORFS_TOP) do-gds
+	$(ORFS_TOP_FINAL) do-gds
 
 $(TOP_RESULTS)/6_final.gds: | $(call before,$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.gds)
-	$(ORFS_TOP) do-gds
+	$(ORFS_TOP_FINAL) do-gds
 
 check-top-floorplan: | $(TOP_PLACED_ODB)
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

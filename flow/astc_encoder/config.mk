@@ -30,9 +30,13 @@ export ADDITIONAL_GDS = $(wildcard $(LANE_RESULTS)/6_final.gds)
 # corners
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_RESULTS)/astc_lane_slow.lib)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_RESULTS)/astc_lane_fast.lib)
-export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_RESULTS)/astc_lane_typ.lib)
+# The lane's timing views of the stage that LANE_VIEW_STAGE names: its
+# tree's up to the top's routing, the routed lane's after.
+LANE_VIEW_STAGE ?= 6_final
+LANE_LIB = $(LANE_RESULTS)/astc_lane_$(if $(filter 6_final,$(LANE_VIEW_STAGE)),,$(LANE_VIEW_STAGE)_)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_LIB)slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_LIB)fast.lib)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_LIB)typ.lib)
 export ASAP7_USE_VT = LVT RVT SLVT
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
 
@@ -62,6 +66,11 @@ export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# The broadcast nets to the lanes came out of routing with up to 27% more
+# slew than placement had estimated (405.8 ps against 320 ps at SS, r14), so
+# repair_design works to 70% of each limit.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
 
