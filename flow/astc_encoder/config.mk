@@ -82,3 +82,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_post.tcl
 export HOLD_SLACK_MARGIN = 5
+
+# global route
+# As at the lane, M2 and M3 held most of the wire (r14: 122 and 98 mm
+# against 0.3 mm on M7) and most of the router's first-pass violations.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_layers.tcl
