@@ -23,9 +23,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS_LANE = $(ORFS) FLOW_VARIANT=$(LANE_VARIANT) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_lane/config.mk
 ORFS_TOP_ALL = $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_encoder/config.mk LANE_VARIANT=$(LANE_VARIANT)
-# The top reads the lane's early timing views up to routing, and the routed
-# lane's from its final stage on.
-ORFS_TOP = $(ORFS_TOP_ALL) LANE_VIEW_STAGE=$(LANE_EARLY_STAGE)
+# The top reads the placed lane's timing views (ideal clock) for its own
+# floorplan and placement, the lane tree's from its tree to its routing, and
+# the routed lane's from its final stage on.
+ORFS_TOP_PLACE = $(ORFS_TOP_ALL) LANE_VIEW_STAGE=$(LANE_PLACE_STAGE)
+ORFS_TOP = $(ORFS_TOP_ALL) LANE_VIEW_STAGE=$(LANE_TREE_STAGE)
 ORFS_TOP_FINAL = $(ORFS_TOP_ALL) LANE_VIEW_STAGE=6_final
 
 LANE_RESULTS = $(FLOW_WORK)/results/asap7/astc_lane/$(LANE_VARIANT)
@@ -102,16 +104,19 @@ $(LANE_RESULTS)/6_final.gds: | $(call before,$(LANE_RESULTS)/6_final.gds,$(LANE_
 
 # Lane views for the top. The abstract LEF is written once, as soon as the
 # lane's pins are placed, so that the top can be laid out while the lane
-# routes. Timing
-# views are written for one corner a session (flow/scripts/write_views.tcl):
-# early ones from the lane's tree, which the top's placement, tree and
-# routing read, and final ones from the routed lane, which the top's final
-# stage and sign-off read. The final stage also checks that the routed lane
-# fits the abstract.
+# routes. Timing views are written for one corner a session
+# (flow/scripts/write_views.tcl), named by the lane's stage: the placed
+# lane's for the top's placement, the lane tree's for the top's tree and
+# routing, and the routed lane's, under plain names, for the top's final
+# stage and sign-off. The final views are only written once the routed lane
+# is seen to keep the abstract's pins.
 LANE_VIEWS = $(LANE_RESULTS)/astc_lane.lef
 LANE_VIEW_CORNERS = slow fast typ
-LANE_EARLY_STAGE = 4_cts
-LANE_EARLY_LIBS = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_RESULTS)/astc_lane_$(LANE_EARLY_STAGE)_$(corner).lib)
+LANE_PLACE_STAGE = 3_place
+LANE_TREE_STAGE = 4_cts
+stage_libs = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_RESULTS)/astc_lane_$(1)_$(corner).lib)
+LANE_PLACE_LIBS = $(call stage_libs,$(LANE_PLACE_STAGE))
+LANE_TREE_LIBS = $(call stage_libs,$(LANE_TREE_STAGE))
 LANE_FINAL_LIBS = $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_RESULTS)/astc_lane_$(corner).lib)
 lane_views = $(foreach corner,$(LANE_VIEW_CORNERS),$(ORFS_LANE) run CORNERS=$(corner) \
 	VIEW_SOURCE=$(1) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/write_views.tcl \
@@ -119,7 +124,7 @@ lane_views = $(foreach corner,$(LANE_VIEW_CORNERS),$(ORFS_LANE) run CORNERS=$(co
 LANE_ABSTRACT = $(ORFS_LANE) run VIEW_SOURCE=3_2_place_iop VIEW_ABSTRACT=1 \
 	RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=abstract
 
-.PHONY: lane-abstract lane-early-views lane-views
+.PHONY: lane-abstract lane-views
 lane-abstract: | $(LANE_PINS_ODB)
 	$(LANE_ABSTRACT)
 
@@ -127,11 +132,11 @@ $(LANE_VIEWS): | $(call before,$(LANE_VIEWS),$(LANE_PINS_ODB))
 	$(LANE_ABSTRACT)
 
 
-lane-early-views: | $(LANE_VIEWS) $(LANE_RESULTS)/$(LANE_EARLY_STAGE).odb
-	$(call lane_views,$(LANE_EARLY_STAGE))
+$(LANE_PLACE_LIBS) &: | $(call before,$(LANE_PLACE_LIBS),$(LANE_VIEWS) $(LANE_PLACED_ODB))
+	$(call lane_views,$(LANE_PLACE_STAGE))
 
-$(LANE_EARLY_LIBS) &: | $(call before,$(LANE_EARLY_LIBS),$(LANE_VIEWS) $(LANE_RESULTS)/$(LANE_EARLY_STAGE).odb)
-	$(call lane_views,$(LANE_EARLY_STAGE))
+$(LANE_TREE_LIBS) &: | $(call before,$(LANE_TREE_LIBS),$(LANE_VIEWS) $(LANE_RESULTS)/$(LANE_TREE_STAGE).odb)
+	$(call lane_views,$(LANE_TREE_STAGE))
 
 lane-views: | $(LANE_VIEWS) $(LANE_RESULTS)/6_final.odb
 	$(call lane_views,6_final)
@@ -150,22 +155,22 @@ top-synth:
 $(TOP_SYNTH_NETLIST):
 	$(ORFS_TOP) do-yosys-canonicalize do-yosys
 
-top-floorplan: | $(TOP_SYNTH_NETLIST) $(LANE_VIEWS) $(LANE_EARLY_LIBS)
-	$(ORFS_TOP) do-1_synth do-floorplan
+top-floorplan: | $(TOP_SYNTH_NETLIST) $(LANE_VIEWS) $(LANE_PLACE_LIBS)
+	$(ORFS_TOP_PLACE) do-1_synth do-floorplan
 
-$(TOP_RESULTS)/2_floorplan.odb: | $(call before,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_SYNTH_NETLIST) $(LANE_VIEWS) $(LANE_EARLY_LIBS))
-	$(ORFS_TOP) do-1_synth do-floorplan
+$(TOP_RESULTS)/2_floorplan.odb: | $(call before,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_SYNTH_NETLIST) $(LANE_VIEWS) $(LANE_PLACE_LIBS))
+	$(ORFS_TOP_PLACE) do-1_synth do-floorplan
 
 top-place: | $(TOP_RESULTS)/2_floorplan.odb
-	$(ORFS_TOP) do-place
+	$(ORFS_TOP_PLACE) do-place
 
 $(TOP_PLACED_ODB): | $(call before,$(TOP_PLACED_ODB),$(TOP_RESULTS)/2_floorplan.odb)
-	$(ORFS_TOP) do-place
+	$(ORFS_TOP_PLACE) do-place
 
-top-cts: | $(TOP_PLACED_ODB)
+top-cts: | $(TOP_PLACED_ODB) $(LANE_TREE_LIBS)
 	$(ORFS_TOP) do-cts
 
-$(TOP_RESULTS)/4_cts.odb: | $(call before,$(TOP_RESULTS)/4_cts.odb,$(TOP_PLACED_ODB))
+$(TOP_RESULTS)/4_cts.odb: | $(call before,$(TOP_RESULTS)/4_cts.odb,$(TOP_PLACED_ODB) $(LANE_TREE_LIBS))
 	$(ORFS_TOP) do-cts
 
 top-route: | $(TOP_RESULTS)/4_cts.odb
