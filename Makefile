@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 export PYTHONDONTWRITEBYTECODE = 1
 
-.PHONY: all tables vectors model-test bench-lane bench-top bench xcheck early-lane early-top signoff signoff-lane signoff-top bumps pictures ci clean
+.PHONY: all tables vectors model-test bench-lane bench-top bench xcheck early-lane early-top signoff signoff-lane signoff-top summary bumps pictures ci clean
 
 all: ci
 
@@ -59,6 +59,10 @@ signoff-top: | $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds $(LANE_FIN
 	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) scripts/scan_shift.sh astc_encoder
 	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) scripts/flat_timing.sh
 	CLOCK_DESIGN=astc_encoder FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
+
+# timing and IR summary of the sign-off runs, named as in the runs record
+summary:
+	$(PYTHON) scripts/signoff_summary.py --run lane=$(LANE_RUN) --run top=$(TOP_RUN)
 
 # bump feed points for the top's drop analysis, from its supply grid
 bumps: | $(TOP_RESULTS)/2_floorplan.odb

@@ -30,45 +30,244 @@ because with both loaded the fast model would carry the slow clock-to-output.
 The SRAM views are typical-only, so timing through the memories is an
 estimate derated by 10%.
 
-Placement
----------
+Outline and pins
+----------------
 
-The resolve port (``rsv_``) is on the west edge and the block port
-(``blk_``) on the east edge, so the macro sits between the resolve unit and
-the memory interface. The top routes on M1 to M7. M8 and M9 carry the supply
-grid and must be fed from bumps at most 50 um apart for each rail.
+The macro is a rectangle of 907.252 x 292.020 um (264,936 um2) in r14. Its
+width and height follow from the lane abstract, six lanes a row with 4 um
+channels and the 92 um spine between the two rows, so a rebuilt lane moves
+them. The specification caps the die at 270,000 um2. Its cells and SRAMs
+keep 2 um inside the die edge.
 
-Clock and reset
----------------
+=======  =====  ============================================================
+edge     layer  pins
+=======  =====  ============================================================
+west     M4     ``rsv_valid``, ``rsv_kind[1:0]``, ``rsv_data[127:0]``,
+                ``rsv_ready``, ``rst_n``, ``scan_en``, ``scan_in[11:0]``,
+                ``scan_out[11:0]`` (158 pins)
+east     M4     ``blk_ready``, ``blk_valid``, ``blk_last``,
+                ``blk_data[127:0]``, ``scan_in[23:12]``, ``scan_out[23:12]``
+                (155 pins)
+north    M5     ``clk``
+south           none
+=======  =====  ============================================================
 
-``clk`` enters on the north edge, in the channel between the two middle
-lane columns, at the middle of the die. The port budgets
-are counted from the mean clock arrival at the macro's registers, so the
-chip's clock tree must balance the macro's insertion delay (given in the
-timing model) against the resolve unit and the memory interface.
+The west and east pins are spread over the height of the spine, keeping
+2 um clear of the lane rows, which is about y = 102 to 190 um in r14. The
+clock pin is on the north edge in the 4 um channel between the third and
+fourth lane columns, near x = 453 um, because that point is nearest to
+every column. The supply pins are the M9 straps (next section).
 
-``rst_n`` may be asserted at any time and is synchronized inside. Hold it low
-for at least 6 cycles with ``scan_en`` low, and discard transfers in the 5
-cycles after it falls. Apply a functional reset after every scan shift.
+Halo and keep-outs
+------------------
 
-Timing at the ports
--------------------
+Every layer from M1 to M9 is in use over the whole outline: signals on M2
+to M7 and the supply grid on M1, M2 and M5 to M9. The chip therefore routes
+nothing across the macro and reaches its pins from outside on M4 and M5.
 
-===============  ==================  ===================
-port group       input delay (max)   output delay (max)
-===============  ==================  ===================
-``rsv_``         578 ps              578 ps
-``blk_``         400 ps              400 ps
-``scan_en``      400 ps
-scan (shift)     4 ns                4 ns
-===============  ==================  ===================
+The macro needs no halo for its own sake. The north and south edges carry
+no signal pin apart from ``clk`` and may abut other blocks as long as the
+clock can still reach its pin. In front of the west and east edges, the
+chip should keep room for the buffers that drive and receive the two
+128-bit buses, because the constraints assume a ``BUFx2_ASAP7_75t_R``
+driver and a 4 fF load at every pin (see Port timing below). A longer
+wire between the pin and that buffer must be timed into the budget.
 
-The drivers assumed are ``BUFx2_ASAP7_75t_R`` and the loads 4 fF.
+Supply grid
+-----------
 
-Test
+There is one supply, ``VDD`` and ``VSS``, with no power switch. The grid has
+M1 and M2 rails, M5 and M6 straps in the spine, M7 straps over the whole
+die, which also drop onto the lanes' M6 pins, and the M8 and M9 grid on
+top. On M8
+and M9 every strap is 1.6 um wide, the ``VDD`` and ``VSS`` straps of a pair
+are 3.2 um apart centre to centre, and a pair repeats every 25 um. The M9
+straps run north to south over the full height and are the macro's supply
+pins.
+
+The chip's bumps are expected straight on those straps. Each rail's bumps
+stand 50 um apart on a square grid, and the ``VSS`` bumps sit at the
+centres of the ``VDD`` squares. The drop analysis models each bump as a
+16 um pad on an M9 strap of its rail, fed at five points 3.2 um apart along
+the strap. In the committed feed points (origin at the lower left corner of
+the die) the pads are centred at:
+
+=======  =======================  ====================  ====================
+rail     x (um)                   y (um)                pads
+=======  =======================  ====================  ====================
+``VDD``  7.252 + 50i, i = 0..17   12.5 + 50j, j = 0..5  108
+``VSS``  29.052 + 50i, i = 0..17  37.5 + 50j, j = 0..5  108, the top row
+                                                        with 3 points each
+=======  =======================  ====================  ====================
+
+These points are generated from the top's supply grid by ``make bumps``
+(``scripts/bump_sources.tcl``) into ``signoff/astc_encoder.bumps.toml``,
+where the top's drop check reads them. If the chip places its bumps
+elsewhere over the macro, that file must hold the chip's own points and the
+top's drop must be judged again.
+
+The specification allows 3% of static drop on each rail, from these feed
+points down to the cells. We split it as 0.5% inside the lane and 2.5% at
+the top, because the two drops add. The chip's own drop above M9, in the
+bumps and the package, is not part of that budget. The lane's drop is
+0.497% on ``VDD`` in r12. The top's drop has not been measured yet,
+because the workload fails on the final netlist of r14 (:doc:`signoff`).
+
+Clock
+-----
+
+``clk`` comes down the middle channel from the north pin to a root at the
+spine's north edge. From there one trunk feeds the lane clock pins and one
+feeds the top's registers. The top's registers are clocked one lane
+insertion delay later than the lane pins, so every register of the macro,
+in the lanes and in the top, sees the edge at nearly the same time.
+
+The port budgets count from the mean clock arrival at the macro's
+registers, not from the ``clk`` pin. The chip's clock tree must therefore
+deliver the edge to the ``clk`` pin early by the macro's insertion delay,
+so that the resolve unit and the memory interface are clocked together
+with the macro's registers. The figures to balance against are those of
+r14 (:doc:`signoff`, Clock):
+
+======  ==============  ==================  =======
+corner  mean insertion  range               skew
+======  ==============  ==================  =======
+SS      601.9 ps        582.0 to 632.5 ps   50.5 ps
+TT      456.3 ps        438.5 to 484.9 ps   46.4 ps
+FF      376.2 ps        358.0 to 404.2 ps   46.2 ps
+======  ==============  ==================  =======
+
+In r14 the clock report (``scripts/clock_report.tcl``) finds every
+register behind the resolve and block ports within 30 ps of the mean, as
+the plan asks, and 18.4 ps at worst at the resolve port at SS. No timing
+model of the top has been written from a routed database yet, so these
+figures stand in for the clock arcs that the model will carry.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer next to the west edge. Its two flops are the only flops
+without scan. The synchronized reset then takes exactly three register
+stages to every unit and every lane, so the whole macro leaves reset on one
+edge. How long ``rst_n`` must stay low, which transfers a reset discards and
+when the first resolve beat can follow are given in :doc:`interface`
+(Reset).
+
+The constraints bound the path from the ``rst_n`` pin to the synchronizer
+at one period, ignoring clock latency, and check no removal or hold on it.
+The chip may therefore drive ``rst_n`` from any clock domain, as long as it
+stays low for the cycles that the interface asks for. In r14 that path has
+431.9 ps of recovery slack at SS.
+
+Scan
 ----
 
-The macro is full scan with 2N = 24 chains on ``scan_in`` and ``scan_out``,
-shifted at 100 MHz with ``scan_en`` high. Chains invert, because the scan
-flops have only an inverted output. Each lane carries two chains, and chain k
-of the top runs through its spine segment and then through lane k/2.
+The macro is full scan with 2N = 24 chains. Chain k runs from
+``scan_in[k]`` through its spine segment and then through lane k/2 to
+``scan_out[k]``, and chains 0 to 11 have their pins on the west edge and
+chains 12 to 23 on the east. In r14 every chain holds 3,995 or 3,996 flops
+(95,890 in all). Each scan flop passes the chain on from its inverted
+output, so a chain with an odd number of flops delivers its data inverted.
+
+To shift, hold ``scan_en`` high and run ``clk`` at 100 MHz or slower. The
+clock gates take ``scan_en`` as their test enable, so every gated register
+shifts too. A full load takes 3,996 cycles, 40 us at 100 MHz. The shift
+constraints (``constraints/astc_encoder.shift.sdc``) hold ``scan_en`` high
+and give every port 4 ns each way at 10 ns. Capture runs with ``scan_en``
+low under the functional constraints. Sign-off checks ``scan_en`` only
+while it is held, and the flow allows it eleven functional cycles (9.8 ns)
+to reach every scan flop. A change of ``scan_en`` must therefore be
+followed by at least 9.8 ns before the next rising edge, which the 10 ns
+shift clock gives.
+A functional reset must follow every shift before traffic starts.
+
+``scripts/scan_shift.sh astc_encoder`` traces the chains of the final
+netlists in OpenROAD, shifts a pattern through every chain in Icarus and
+then releases a functional reset. On r14 (with the lane of r10) it passed
+with no mismatch on any chain, and ``rsv_ready`` and ``blk_valid`` were
+low four cycles after the release.
+
+Port timing
+-----------
+
+The budgets below are the delays outside the macro, counted from the mean
+clock arrival at its registers (Clock, above). Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output drives 4 fF. The minimum delay is
+0 ps at every port in both modes.
+
+==========================================  ===  ================  ================
+ports                                       dir  ``func``, 889 ps  ``shift``, 10 ns
+==========================================  ===  ================  ================
+``rsv_valid``, ``rsv_kind``, ``rsv_data``   in   578 ps            4 ns
+``rsv_ready``                               out  578 ps            4 ns
+``blk_ready``                               in   400 ps            4 ns
+``blk_valid``, ``blk_last``, ``blk_data``   out  400 ps            4 ns
+``scan_en``, ``scan_in``                    in   400 ps            4 ns
+``scan_out``                                out  400 ps            4 ns
+``rst_n``                                   in   889 ps to the     10 ns to the
+                                                 synchronizer      synchronizer
+==========================================  ===  ================  ================
+
+In ``func`` sign-off holds ``scan_en`` low, and in ``shift`` it holds it
+high. The resolve port leaves 284 ps inside the macro for its capture and
+for ``rsv_ready``, and the block port 462 ps.
+
+In r14 setup is met at every port in both modes, with 0.03 ps to spare at
+the resolve inputs at SS. Hold is not met yet at two groups: the resolve
+inputs miss by up to 15.9 ps at FF (85 of them), because 5% variation over
+about 600 ps of insertion falls on both ends of the port's window, and
+``scan_in[15]`` misses by 9.5 ps at SS. Until the macro closes these, the
+chip must give those inputs that much hold margin of its own. The slack of
+every port group is in :doc:`signoff`.
+
+Power
+-----
+
+=========  ============  ===========================================  ======
+mode       level         power                                        run
+=========  ============  ===========================================  ======
+``func``   astc_lane     10.53 mW at TT, on the lane testbench's      r12
+                         own run (13.4 us), not the encoder's
+                         workload
+``func``   astc_encoder  not measured yet, because the workload       r14
+                         fails on the final netlist
+``shift``  both          not measured
+=========  ============  ===========================================  ======
+
+For the drop analysis each 256x128 SRAM is taken at 4 mW and each 256x32
+SRAM at 2 mW, 16 mW for the five, as the specification sets, because their
+views are typical only. The lane figure includes no SRAM.
+
+Rebuilding the views
+--------------------
+
+Every view is built from a clean checkout with the installed
+OpenROAD-flow-scripts and the ``signoff`` command. ``FLOW_VARIANT`` names
+the run's folder under ``build/flow``, and ``LANE_VARIANT`` the lane run
+whose views the top takes (the top's own name unless given).
+
+======================  =====================================================
+command                 result
+======================  =====================================================
+``make lane-gds``       the lane from its RTL to GDS: synthesis, floorplan,
+                        placement, clock tree, routing, the final stage with
+                        its timing ECO, and GDS
+``make lane-abstract``  the lane's LEF and one Liberty view for each of the
+                        slow, fast and typical corners, which the top reads
+``make top-gds``        the top from its RTL to GDS, with the lanes' and the
+                        SRAMs' layouts merged
+``make signoff``        both levels to GDS, then sign-off of each level with
+                        its record, the scan shift simulation, flat timing
+                        across the hierarchy and the clock report
+``make summary``        :doc:`signoff` from the last sign-off run of each
+                        level (``LANE_RUN`` and ``TOP_RUN`` name the runs)
+``make lane-handoff``   the lane's hand-off views in ``build/handoff/``
+``make top-handoff``    the top's hand-off views in ``build/handoff/``
+``make bumps``          the bump feed points from the top's supply grid
+======================  =====================================================
+
+A whole build takes hours, so ``make signoff`` runs outside CI. Running
+``make signoff`` and then ``make lane-handoff top-handoff`` with the same
+``FLOW_VARIANT`` and ``LANE_VARIANT`` gives one consistent set of views
+from one checkout.
