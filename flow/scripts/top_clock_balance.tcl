@@ -15,7 +15,7 @@ set pad_delay 15.0
 # the lane's slow view
 set lane_insertion {}
 foreach lib $::env(SLOW_LIB_FILES) {
-    if {![string match *astc_lane_slow.lib $lib]} continue
+    if {![regexp {astc_lane_(\d_\w+_)?slow\.lib$} $lib]} continue
     set file [open $lib]
     set text [read $file]
     close $file

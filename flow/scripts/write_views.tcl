@@ -102,6 +102,9 @@ source $::env(LAYER_PARASITICS_FILE)
 set spef $::env(RESULTS_DIR)/$stem.spef
 if {[file exists $spef]} {
     read_spef $spef
+} elseif {[string match {5_*} $stem]} {
+    puts "No $stem.spef: parasitics estimated from global routing"
+    estimate_parasitics -global_routing
 } else {
     puts "No $stem.spef: parasitics estimated from placement"
     estimate_parasitics -placement
