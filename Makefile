@@ -33,6 +33,7 @@ xcheck:
 	bash tb/xcheck/run.sh
 
 include flow/flow.mk
+include flow/views.mk
 
 # constraints and taps before routing
 early-lane: | $(LANE_PLACED_ODB)
@@ -47,7 +48,7 @@ ci: model-test bench xcheck check-lane-floorplan early-lane early-top
 # post-layout scripts. It takes hours and runs outside CI.
 SIGNOFF_RUN = $(SIGNOFF) run --record
 
-signoff: signoff-lane signoff-top
+signoff: signoff-lane signoff-top lane-handoff top-handoff
 
 signoff-lane: | $(LANE_RESULTS)/6_final.gds
 	$(SIGNOFF_RUN) -D variant=$(LANE_VARIANT) signoff/astc_lane.toml --out build/signoff/astc_lane
@@ -74,4 +75,4 @@ pictures: | $(LANE_PLACED_ODB) $(TOP_PLACED_ODB)
 	scripts/layout_picture.sh $(TOP_PLACED_ODB) runs/pictures/astc_encoder_place.png $(LANE_VIEWS)
 
 clean:
-	rm -rf build/signoff build/flow
+	rm -rf build/signoff build/flow build/handoff

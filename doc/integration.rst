@@ -8,27 +8,52 @@ valid/ready ports. Its behavior at the ports is in :doc:`interface`.
 Views
 -----
 
-The macro is handed over with the views below. They come from the routed
-databases of both levels, which do not exist yet, so this table states what
-the hand-off will contain rather than what has been built.
+``make lane-handoff`` and ``make top-handoff`` write the views of a level
+from its final database into ``build/handoff/astc_lane/`` or
+``build/handoff/astc_encoder/``, for the flow variant given by
+``LANE_VARIANT`` or ``FLOW_VARIANT``. The table lists the top's files, and
+the lane's have the same names with ``astc_lane``.
 
-==========================  ===============================================
-view                        contents
-==========================  ===============================================
-``astc_encoder.gds``        layout with the lanes and the SRAM macros merged
-``astc_encoder.lef``        abstract: outline, pins, M1 to M7 obstructions
-``astc_encoder_ss.lib``     timing model at SS, written alone
-``astc_encoder_ff.lib``     timing model at FF, written alone
-``astc_encoder.v``          final netlist, lanes as instances
-``astc_encoder.spef``       extracted parasitics of the top
-``astc_lane.*``             the same views of the lane
-``astc_encoder.*.sdc``      constraints by mode (``func``, ``shift``)
-==========================  ===============================================
+==============================  ================================================
+file                            contents
+==============================  ================================================
+``astc_encoder.gds``            the flow's final layout, lanes and SRAM macros
+                                merged
+``astc_encoder.lef``            abstract: outline, pins, obstructions on the
+                                routing layers (M1 to M7, lane M1 to M6)
+``astc_encoder_slow.lib``       timing model at SS, 0.63 V, 100 C
+``astc_encoder_typ.lib``        timing model at TT, 0.70 V, 25 C
+``astc_encoder_fast.lib``       timing model at FF, 0.77 V, 0 C
+``astc_encoder.v``              final netlist, lanes as instances, without
+                                fill, tap and decap cells
+``astc_encoder.pg.v``           final netlist with every cell and ``VDD`` and
+                                ``VSS`` on each, for LVS
+``astc_encoder_slow.spef``      extracted parasitics, also as ``_typ.spef`` and
+                                ``_fast.spef``
+``astc_encoder.func.sdc``       constraints of mode ``func`` on the final
+                                netlist's names
+``astc_encoder.shift.sdc``      constraints of mode ``shift`` on the final
+                                netlist's names
+==============================  ================================================
 
-Each timing model is written in a session with only its own corner loaded,
-because with both loaded the fast model would carry the slow clock-to-output.
-The SRAM views are typical-only, so timing through the memories is an
-estimate derated by 10%.
+Each timing model is written in an OpenROAD session with only its own corner
+loaded, because with several loaded the fast model would carry the slow
+clock-to-output. The models are written with no driving cell on ``clk``, so
+that no driver delay counts into their arcs. The SRAM views are
+typical-only, so timing through the memories is an estimate derated by 10%.
+
+The kit's extraction rules hold a single RC corner with no scaling, so the
+three SPEF files carry the same parasitics. Each is the one that its corner's
+timing model was written from. The SDC files are the mode constraints as
+sign-off reads them, with ``scan_en`` held by case analysis and ``clk``
+driven. Their port delays refer to the clock pin of the register nearest the
+mean clock arrival at the slow corner. Times are in ps and loads in fF.
+
+A level's views are written again when the checksum of their inputs changes
+(final database and GDS, mode constraints, the script that writes them, and
+for the top the lane's timing models), not when only a date does. The lane's
+views have been written from flow variant ``r10``. The top's have not been
+written yet.
 
 Outline and pins
 ----------------
