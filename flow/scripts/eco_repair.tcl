@@ -159,8 +159,9 @@ proc destroy_wires_near {block inst reach} {
     return $count
 }
 
+# With nothing changed the routed wires stand as they are.
 set route_attempts 1
-while {1} {
+while {[llength $touched] > 0} {
     utl::teeStringBegin
     set route_failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$route_args} route_error]
     set route_log [utl::teeStringEnd]
