@@ -7,7 +7,12 @@ FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_VARIANT ?= base
-NUM_CORES ?= 8
+
+# Threads of each level's steps. The two levels run side by side from the
+# lane's placement on (make -j2), so together they keep to the machine's 15
+# cores; their routers then peak near 17 and 12 GB.
+LANE_CORES ?= 8
+TOP_CORES ?= 7
 
 # The platform's list plus DFFHQx4, which Yosys would otherwise pick for
 # every flop and which has no scan twin. SDF* is left out so that the
@@ -19,10 +24,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # FLOW_VARIANT unless it is given.
 LANE_VARIANT ?= $(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
-ORFS_LANE = $(ORFS) FLOW_VARIANT=$(LANE_VARIANT) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_lane/config.mk
-ORFS_TOP_ALL = $(ORFS) FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_encoder/config.mk LANE_VARIANT=$(LANE_VARIANT)
+	WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_LANE = $(ORFS) NUM_CORES=$(LANE_CORES) FLOW_VARIANT=$(LANE_VARIANT) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_lane/config.mk
+ORFS_TOP_ALL = $(ORFS) NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(FLOW_VARIANT) DESIGN_CONFIG=$(FLOW_PROJECT)/flow/astc_encoder/config.mk LANE_VARIANT=$(LANE_VARIANT)
 # The top reads the placed lane's timing views (ideal clock) for its own
 # floorplan and placement, the lane tree's from its tree to its routing, and
 # the routed lane's from its final stage on.
