@@ -153,6 +153,15 @@ WNS and TNS are setup figures in ps.
      - 0
      - 1 (router); drc passed on 546 of 2,730 windows
      - 41,337 instances without fill
+   * - :doc:`checks_fail_once`
+     - astc_lane, astc_encoder
+     - project checks on bad inputs (r10, r14)
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. toctree::
    :hidden:
@@ -171,3 +180,4 @@ WNS and TNS are setup figures in ps.
    r12_lane_route_signoff
    r13_top_north_clock
    r14_top_route_signoff
+   checks_fail_once

@@ -83,6 +83,8 @@ set max_routing [$block getMaxRoutingLayer]
 if {$max_routing > 0} {
     set name [[[[ord::get_db] getTech] findRoutingLayer $max_routing] getName]
     judge [expr {$name eq $top_layer}] routing_layers "database routes up to $name"
+} else {
+    judge 0 routing_layers "database sets no top routing layer"
 }
 set supply_pins {}
 foreach port [$block getBTerms] {

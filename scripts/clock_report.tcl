@@ -85,9 +85,21 @@ read_db $odb
 
 # The tree must exist: a clock buffer or inverter between the port and the registers
 set tree_cells 0
+# Output pins that drive the tree's nets, kept without backslashes because
+# the annotation report escapes brackets in names and get_full_name does not
+set tree_drivers [dict create clk 1]
 foreach cell [get_fanout -from [get_ports clk] -only_cells -flat] {
-    if {[regexp {^(BUF|INV|CKINVDC|HB)} [get_property $cell ref_name]]} {
+    set type [get_property $cell ref_name]
+    if {[regexp {^(BUF|INV|CKINVDC|HB)} $type]} {
         incr tree_cells
+    }
+    if {[regexp {^(BUF|INV|CKINVDC|HB|ICG)} $type]} {
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set net [$pin net]
+            if {$net ne "NULL" && $net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+                dict set tree_drivers [string map {\\ {}} [get_full_name $pin]] 1
+            }
+        }
     }
 }
 if {$tree_cells == 0} {
@@ -100,6 +112,26 @@ if {$spef ne ""} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
     puts "Parasitics: $spef"
+
+    # A tree net missing from the SPEF would be timed with no wire at all
+    set annotation [file rootname $output].annotation.rpt
+    file mkdir [file dirname $annotation]
+    report_parasitic_annotation -report_unannotated > $annotation
+    set channel [open $annotation]
+    set listed [read $channel]
+    close $channel
+    if {![regexp -line {^Found \d+ unannotated drivers} $listed]} {
+        stop "no annotation report in $annotation"
+    }
+    set bare 0
+    foreach line [split $listed \n] {
+        if {[regexp {^ (\S+)$} $line -> name] && [dict exists $tree_drivers [string map {\\ {}} $name]]} {
+            incr bare
+        }
+    }
+    if {$bare} {
+        stop "$bare clock tree nets have no parasitics in $spef, see $annotation"
+    }
 } else {
     source $root/flow/scripts/layer_rc.tcl
     estimate_parasitics -placement
