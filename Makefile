@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 export PYTHONDONTWRITEBYTECODE = 1
 
-.PHONY: all tables vectors model-test bench-lane bench-top bench xcheck early-lane early-top signoff signoff-lane signoff-top summary bumps pictures ci clean
+.PHONY: all tables vectors model-test bench-lane bench-top bench xcheck early-lane early-top signoff signoff-lane signoff-top postlayout-lane postlayout-top summary bumps pictures ci clean
 
 all: ci
 
@@ -45,24 +45,29 @@ early-top: | $(TOP_SYNTH_NETLIST)
 ci: model-test bench xcheck check-lane-floorplan early-lane early-top
 
 # Every level from its sources to GDS, then sign-off and the project's own
-# post-layout scripts, with the levels side by side (make -j2 signoff). It
-# takes hours and runs outside CI.
+# post-layout scripts, with the levels side by side (make -k -j2 signoff).
+# It takes hours and runs outside CI.
 SIGNOFF_RUN = $(SIGNOFF) run --record
 # The two sign-off runs may overlap, so each keeps to its own share.
 LANE_SIGNOFF_CORES ?= 6
 TOP_SIGNOFF_CORES ?= 8
 
-signoff: signoff-lane signoff-top lane-handoff top-handoff
+signoff: signoff-lane signoff-top postlayout-lane postlayout-top lane-handoff top-handoff
 
 signoff-lane: | $(LANE_RESULTS)/6_final.gds
 	$(SIGNOFF_RUN) -j $(LANE_SIGNOFF_CORES) -D variant=$(LANE_VARIANT) signoff/astc_lane.toml --out build/signoff/astc_lane
+
+postlayout-lane: | $(LANE_RESULTS)/6_final.gds
 	FLOW_VARIANT=$(LANE_VARIANT) scripts/scan_shift.sh astc_lane
 	CLOCK_DESIGN=astc_lane FLOW_VARIANT=$(LANE_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
 
 # The top's levels check reads the lane's run, so that run comes first; it
-# overlaps the top's own routing.
+# overlaps the top's own routing. A lane that fails leaves the top unjudged
+# (make -k goes on with the rest).
 signoff-top: | signoff-lane $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_LIBS)
 	$(SIGNOFF_RUN) -j $(TOP_SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) -D lane_variant=$(LANE_VARIANT) signoff/astc_encoder.toml --out build/signoff/astc_encoder
+
+postlayout-top: | $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_LIBS)
 	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) scripts/scan_shift.sh astc_encoder
 	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) scripts/flat_timing.sh
 	CLOCK_DESIGN=astc_encoder FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
