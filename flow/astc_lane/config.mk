@@ -49,6 +49,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+# Clock gates' branches padded to the ungated registers, and port registers
+# to the mean arrival, before timing repair (flow/scripts/port_clock_balance.tcl)
+export PORT_CLOCK_BALANCE = 1
 export HOLD_SLACK_MARGIN = 15
 # The routed lane read up to 27 ps worse than at global route, on nets of
 # long wire to many sinks (r12), so repair keeps that much in hand.

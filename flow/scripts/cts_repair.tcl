@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+if {[info exists ::env(PORT_CLOCK_BALANCE)] && $::env(PORT_CLOCK_BALANCE)} {
+    source $::env(FLOW_DIR)/scripts/port_clock_balance.tcl
+    estimate_parasitics -placement
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
