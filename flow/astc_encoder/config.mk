@@ -77,7 +77,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
 # clock tree
 # The tree builder balances the lanes by the clock tree paths in their
 # Liberty views, which it reads unless told -no_insertion_delay.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
+# Leaf clusters of at most 20 um: the resolve port's registers line the
+# west edge, and a leaf of 8 of them with 46 fF of wire reached its far
+# register 23 ps late at FF, where wire delay does not shrink with the
+# cells', which narrowed the port's hold window (r16 before this change).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_post.tcl
