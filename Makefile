@@ -5,6 +5,12 @@ SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 export PYTHONDONTWRITEBYTECODE = 1
 
+# Cores of each sign-off run, and what goes before a check to time it or to
+# lower its priority. CI sets all three below.
+SIGNOFF_CORES ?= $(shell nproc)
+TIMED =
+BENCH_PRIORITY =
+
 .PHONY: all tables vectors model-test bench-lane bench-top bench xcheck early-lane early-top signoff signoff-lane signoff-top postlayout-lane postlayout-top summary bumps pictures ci clean
 
 all: ci
@@ -17,32 +23,50 @@ vectors:
 	$(PYTHON) model/gen_vectors.py
 
 model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+	$(TIMED) $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
 # simulation under sign-off, with coverage from RTL freeze on
 bench-lane:
-	$(SIGNOFF) run signoff/astc_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/astc_lane.bench
+	$(TIMED) $(BENCH_PRIORITY) $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/astc_lane.toml --only lock,design,bench,mutants,coverage --out build/signoff/astc_lane.bench
 
 bench-top:
-	$(SIGNOFF) run signoff/astc_encoder.toml --only lock,design,bench,mutants,coverage --out build/signoff/astc_encoder.bench
+	$(TIMED) $(BENCH_PRIORITY) $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/astc_encoder.toml --only lock,design,bench,mutants,coverage --out build/signoff/astc_encoder.bench
 
 bench: bench-lane bench-top
 
 # four-state run of the whole encoder
 xcheck:
-	bash tb/xcheck/run.sh
+	$(TIMED) bash tb/xcheck/run.sh
 
 include flow/flow.mk
 include flow/views.mk
 
+# The flow's own make takes its stages in order, so it must not share the
+# job slots of a parallel make, which would start them all at once.
+ORFS += -j1
+
 # constraints and taps before routing
 early-lane: | $(LANE_PLACED_ODB)
-	$(SIGNOFF) run signoff/astc_lane.toml --early $(LANE_PLACED_ODB) --out build/signoff/astc_lane.early
+	$(TIMED) $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/astc_lane.toml --early $(LANE_PLACED_ODB) --out build/signoff/astc_lane.early
 
 early-top: | $(TOP_SYNTH_NETLIST)
-	$(SIGNOFF) run signoff/astc_encoder.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/astc_encoder.early
+	$(TIMED) $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/astc_encoder.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/astc_encoder.early
 
-ci: model-test bench xcheck check-lane-floorplan early-lane early-top
+# CI runs these side by side with make -j. The flow takes 4 threads and
+# each sign-off run 6 cores, which fits a 15-core machine. The lane's flow
+# is the longest part, so the benches run at a lower priority and take the
+# cores that it leaves. The flow skips its metric reports, which took a
+# third of the lane's floorplan and placement time and which no check reads.
+# The placed lane is the same database with or without them.
+ci: LANE_CORES = 4
+ci: TOP_CORES = 4
+ci: SIGNOFF_CORES = 6
+ci: TIMED = /usr/bin/time -f '$@ took %e s'
+ci: BENCH_PRIORITY = nice -n 10
+ci: export SKIP_REPORT_METRICS = 1
+ci: check-lane-floorplan early-lane early-top bench model-test xcheck
+	@$(ORFS_LANE) elapsed
+	@$(ORFS_TOP) elapsed
 
 # Every level from its sources to GDS, then sign-off and the project's own
 # post-layout scripts, with the levels side by side (make -k -j2 signoff).

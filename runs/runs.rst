@@ -163,6 +163,8 @@ WNS and TNS are setup figures in ps.
      -
      -
 
+The time that CI takes, part by part, is recorded in :doc:`ci_time`.
+
 .. toctree::
    :hidden:
 
@@ -181,3 +183,4 @@ WNS and TNS are setup figures in ps.
    r13_top_north_clock
    r14_top_route_signoff
    checks_fail_once
+   ci_time

@@ -97,7 +97,7 @@ decoder.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: installs what is missing, then `make ci` |
+| `bash .ci/run` | the test command: installs what is missing, then `make -j 6 -Otarget ci`, which runs the checks side by side |
 | `make model-test` | the model's own tests, with every block decoded by the reference codec |
 | `make tables vectors` | regenerates the tables and the bench vectors from the model |
 | `make bench` | sign-off's lock, design and bench checks of both levels |
