@@ -59,7 +59,7 @@ that it builds:
 
 - ``SKIP_REPORT_METRICS=1`` for the flow, so that its stages write no
   metric reports,
-- 4 flow threads (``NUM_CORES``) and 6 cores for each sign-off run
+- 4 flow threads (``LANE_CORES`` and ``TOP_CORES``) and 6 cores for each sign-off run
   (``signoff run -j``), which together fit a 15-core machine,
 - a lower priority (``nice -n 10``) for the two bench runs, so that the
   lane's flow keeps its cores,
