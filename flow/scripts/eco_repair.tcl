@@ -21,9 +21,13 @@ report_worst_slack -min
 report_tns
 
 # cells and their connections before the repair
+# A threshold swap keeps the cell's layout but for its implant, so a cell's
+# state is its master without the threshold suffix, its place and its
+# orientation: only cells whose state changed lose their wires.
 set block [ord::get_db_block]
 proc cell_state {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+    return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
 }
 proc net_pins {net} {
     set pins {}
