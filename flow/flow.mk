@@ -114,7 +114,7 @@ $(LANE_RESULTS)/6_final.gds: | $(call before,$(LANE_RESULTS)/6_final.gds,$(LANE_
 # routing, and the routed lane's, under plain names, for the top's final
 # stage and sign-off. The final views are only written once the routed lane
 # is seen to keep the abstract's pins.
-LANE_VIEWS = $(LANE_RESULTS)/astc_lane.lef
+LANE_VIEWS = $(LANE_RESULTS)/abstract/astc_lane.lef
 LANE_VIEW_CORNERS = slow fast typ
 LANE_PLACE_STAGE = 3_place
 LANE_TREE_STAGE = 4_cts

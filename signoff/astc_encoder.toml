@@ -32,7 +32,7 @@ name = "fakeram7_256x32"
 # Liberty view for each corner (flow/scripts/write_views.tcl).
 [[macro]]
 name = "astc_lane"
-lef = "build/flow/results/asap7/astc_lane/$lane_variant/astc_lane.lef"
+lef = "build/flow/results/asap7/astc_lane/$lane_variant/abstract/astc_lane.lef"
 gds = "build/flow/results/asap7/astc_lane/$lane_variant/6_final.gds"
 lib = { slow = "build/flow/results/asap7/astc_lane/$lane_variant/astc_lane_slow.lib", typical = "build/flow/results/asap7/astc_lane/$lane_variant/astc_lane_typ.lib", fast = "build/flow/results/asap7/astc_lane/$lane_variant/astc_lane_fast.lib" }
 

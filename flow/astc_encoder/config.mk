@@ -23,7 +23,7 @@ LANE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/astc_lane/$(LANE_VARIANT)
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export SYNTH_BLACKBOXES = astc_lane
-export ADDITIONAL_LEFS = $(SRAM_LEFS) $(wildcard $(LANE_RESULTS)/astc_lane.lef)
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(wildcard $(LANE_RESULTS)/abstract/astc_lane.lef)
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export ADDITIONAL_GDS = $(wildcard $(LANE_RESULTS)/6_final.gds)
 

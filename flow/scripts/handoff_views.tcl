@@ -34,7 +34,7 @@ switch $::env(HANDOFF_VIEWS) {
     netlist {
         # A level that another was laid out against hands over that same
         # abstract, written once its pins were placed.
-        set abstract $::env(RESULTS_DIR)/$design.lef
+        set abstract $::env(RESULTS_DIR)/abstract/$design.lef
         if {[file exists $abstract]} {
             file copy -force $abstract $out.lef
         } else {

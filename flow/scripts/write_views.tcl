@@ -14,7 +14,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set stem $::env(VIEW_SOURCE)
-set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+# The abstract and the occupied-area views go in a folder of their own,
+# since KLayout reads every LEF beside the level's DEF when it streams the
+# level's own GDS, and would meet the level twice.
+set abstract_dir $::env(RESULTS_DIR)/abstract
+file mkdir $abstract_dir
+set lef $abstract_dir/$::env(DESIGN_NAME).lef
 set abstract [expr {[info exists ::env(VIEW_ABSTRACT)] && $::env(VIEW_ABSTRACT)}]
 if {!$abstract} {
     if {[llength $::env(CORNERS)] != 1} {
@@ -47,7 +52,7 @@ proc lef_parts {file} {
     return [list $text $pins $box]
 }
 
-set occupied $::env(RESULTS_DIR)/$stem.occupied.lef
+set occupied $abstract_dir/$stem.occupied.lef
 write_abstract_lef -bloat_occupied_layers $occupied
 lassign [lef_parts $occupied] text pins box
 
