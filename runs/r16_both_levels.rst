@@ -45,4 +45,108 @@ Top:
   shortlist banks, SRAM clocks on ungated register leaves, net names apart
   from instance names, register arrays mapped first.
 
-@@RESULTS@@
+Lane
+----
+
+Synthesis gave 57,712 cells (7,473 um2 of cell area, against 57,948 and
+7,495 um2 in r10), and the outline came to 146.61 x 97.74 um (14,330 um2,
+within the 14,700 um2 goal). The fanout limit split 329 nets with 1,528
+buffers at placement.
+
+=====================================  ==============  ==============
+figure                                 r10 (r12)       r16
+=====================================  ==============  ==============
+setup after the tree (estimate)        +0.8 ps         +7.2 ps
+hold buffers at the tree               5,896           2,156
+setup at global route (estimate)       +0.25 ps        +6.3 ps
+hold buffers at global route           175             240
+GR demand on M2 / M3 / M4 (mm)         182 / 175 / 111 120 / 153 / 150
+GR demand on M5 / M6 (mm)              14 / 18         39 / 61
+router violations after pass 0         20,610          15,626
+router passes to 0 violations          8               7
+router time, threads                   2 h 9 min, 11   2 h 23 min, 8
+router CPU time                        20.4 h          16.5 h
+router peak memory                     28.3 GB         21.7 GB
+setup after routing (flow extraction)  not kept        +2.9 ps
+=====================================  ==============  ==============
+
+The layer setting moved 62 mm of demand off M2 and M3 and onto M4 to M6,
+and the router's first pass met a quarter fewer violations, still mostly
+end-of-line keep-outs on M2 (4,866 of them). The router took a fifth less
+CPU time, but not less wall time, since it ran on 8 threads beside the
+top's own router. The layout shows why M2 stays crowded: the cells fill
+an oval in the middle of the die and leave the four corners empty, because
+the placer packs to its target density (the lane's utilization plus
+``PLACE_DENSITY_LB_ADDON`` of 0.2, about 0.83). A lower target spreads the
+cells over the whole die, and that is the next change to try at the lane.
+
+.. image:: pictures/astc_lane_route_r16.png
+
+The final stage's ECO found one endpoint within its 3 ps margin and swapped
+one cell's threshold. It had started to route the whole lane again for that
+one swap (the router's first pass visits every region), so the stage now
+keeps the wires of a cell whose only change is its threshold, since the
+layout differs only in the implant. Rerun so, it routed nothing and took
+6 minutes. The flow's final report then read +5.6 ps of setup.
+
+The GDS step first stopped because KLayout reads every LEF beside a
+level's DEF, and the lane's own abstract now lay there before the GDS was
+made:
+
+.. code-block:: text
+
+   ERROR: RuntimeError: Duplicate MACRO name: astc_lane (inside MACRO) (line=8, cell=, file=astc_lane.lef) in Layout.read
+
+The abstract and its occupied-area views now go in ``abstract/`` under the
+lane's results.
+
+Top
+---
+
+The top placed against the placed lane's views and started its tree once
+the lane's tree views were written. Its first tree left -32.3 ps of hold at
+the resolve port's registers after hold repair. The path showed why: the
+registers line the west edge with the port's pins, and one leaf of 8 of
+them carried 46 fF of wire, reaching its far register 23 ps late at FF,
+where wire delay does not shrink as the cells' does. With leaf clusters of
+at most 20 um (``-sink_clustering_max_diameter 20``) the tree was rebuilt,
+and hold after repair came to -17.8 ps (-21.0 ps at global route). The rest
+is the port window, which the ECO stage takes on with the routed lane's
+views.
+
+=====================================  ==============  ==============
+figure                                 r14             r16
+=====================================  ==============  ==============
+setup at placement (ideal clock)       +52.6 ps        +22.2 ps
+hold buffers at the tree               3,080           2,436
+hold after the tree (estimate)         -12.4 ps        -17.8 ps
+setup at global route (estimate)       -56.0 ps, 1     +0.3 ps
+hold at global route (estimate)        -21.1 ps        -21.0 ps
+GR demand on M2 / M3 / M4 (mm)         228 / 164 / 181 153 / 141 / 219
+GR demand on M5 / M6 (mm)              112 / 105       136 / 140
+router violations after pass 0         11,006          4,756
+router passes to 0 violations          64 (1 left)     5
+router time, threads                   1 h 50 min, 11  2 h 0 min, 7
+router CPU time                        14.4 h          11.3 h
+router peak memory                     18.7 GB         16.0 GB
+=====================================  ==============  ==============
+
+r14's setup figure at global route was one scan input in the flow's own
+mode with ``scan_en`` free; r16's setup at placement is against the placed
+lane's views, whose clock is ideal.
+
+Stage times
+-----------
+
+Wall time and peak memory of every step, from the flow's logs
+(``scripts/stage_times.py build/flow/logs/asap7/astc_lane/r16
+build/flow/logs/asap7/astc_encoder/r16``). The two levels ran at once from
+the lane's placement on, and other work shared the machine, so each step is
+slower than it would be alone (the top's global placement most of all, 37.6
+min against r14's 23.4 min).
+
+.. code-block:: text
+
+@@TIMES@@
+
+@@SIGNOFF@@

@@ -130,8 +130,19 @@ foreach net [$block getNets] {
         lappend touched $name
     }
 }
-puts "nets routed again: [llength $touched]"
 global_route -end_incremental
+
+# The global router drops the wires of every net that the resizer marked,
+# a threshold swap's too (r16: seven nets of the lane left open), so every
+# connected net without a wire is routed again as well.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[lsearch -exact $touched [$net getName]] < 0} {
+        lappend touched [$net getName]
+    }
+}
+puts "nets routed again: [llength $touched]"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -verbose 1]
