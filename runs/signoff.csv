@@ -13,15 +13,15 @@ astc_encoder,setup_slack_ns,3.3e-05
 astc_encoder,synth_cells,25139
 astc_encoder,timed_endpoints,30172
 astc_encoder,wire_length_um,453876
-astc_lane,cell_area_um2,8710.27
-astc_lane,core_area_um2,13886.9
-astc_lane,die_area_um2,14411.6
+astc_lane,cell_area_um2,8744.03
+astc_lane,core_area_um2,13806.5
+astc_lane,die_area_um2,14329.7
 astc_lane,excepted_endpoints,0
 astc_lane,exceptions,2
-astc_lane,hold_slack_ns,0.006954
+astc_lane,hold_slack_ns,0.008397
 astc_lane,period_ns,0.889
-astc_lane,power_mw,10.5306
-astc_lane,setup_slack_ns,-0.026071
-astc_lane,synth_cells,57948
-astc_lane,timed_endpoints,30228
-astc_lane,wire_length_um,291281
+astc_lane,power_mw,10.4933
+astc_lane,setup_slack_ns,0.00558
+astc_lane,synth_cells,57712
+astc_lane,timed_endpoints,30172
+astc_lane,wire_length_um,302240
