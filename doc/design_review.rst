@@ -113,8 +113,13 @@ states it.
      - The port budgets count from the mean clock arrival at the registers,
        as the chip's tree balances the macro's insertion delay. The resolve
        port registers must then be clocked within 30 ps of that mean.
-     - sign-off clocks and port checks after clock tree synthesis (not built
-       yet)
+     - sign-off's clocks and slack checks and the clock report
+       (scripts/clock_report.tcl). The resolve port's registers sit within
+       18.4 ps of the mean (r14), but 5% variation on about 600 ps of
+       insertion takes some 30 ps from each side of the port's window, and
+       its hold stays open (r14 sign-off, r16 global route); the tree's leaf
+       clusters are now at most 20 um, since long leaf wires along the west
+       edge made the window corner-dependent
    * - T1
      - At 4x4 and L = N, tile t+1's first load leaves the sequencer with
        tile t's ``tex_first`` and meets it at lane 0. If the clear wins,

@@ -135,6 +135,26 @@ r14's setup figure at global route was one scan input in the flow's own
 mode with ``scan_en`` free; r16's setup at placement is against the placed
 lane's views, whose clock is ideal.
 
+The top's final stage started once the routed lane's views were written.
+Its fill and final report, with the routed lane's views and the flow's own
+extraction, read:
+
+.. code-block:: text
+
+   worst slack max -7.13     (u_rsv_port.beat_data[1]$_DFF_P_/D, a resolve input, SS)
+   hold, worst               -20.05 ps at scan_out_stage_21 from gen_lanes[10].u_lane, FF
+   setup violation count 1
+   hold violation count 167
+   max slew violation count 0
+   max cap violation count 0
+
+No output breaks its slew limit now (r14 had 15 over 320 ps). The resolve
+input misses setup by 7.1 ps and its neighbours hold at FF: the port's
+window, and the leaf that clocks that register has 31 sinks. The ECO stage that
+follows was stopped while it read the parasitics, to give the lane's second
+final stage (below) the cores, so the top has no final database from r16
+and no sign-off run.
+
 Stage times
 -----------
 
@@ -147,6 +167,109 @@ min against r14's 23.4 min).
 
 .. code-block:: text
 
-@@TIMES@@
+   level          run    step                        wall  peak GB
+   astc_lane      r16    1_1_yosys_canonicalize   0:00:06      0.1
+   astc_lane      r16    1_2_yosys                0:05:11      0.6
+   astc_lane      r16    1_synth                  0:00:27      0.8
+   astc_lane      r16    2_1_floorplan            0:02:22      1.0
+   astc_lane      r16    2_2_floorplan_macro      0:00:26      0.7
+   astc_lane      r16    2_3_floorplan_tapcell    0:00:26      0.7
+   astc_lane      r16    2_4_floorplan_pdn        0:00:26      0.7
+   astc_lane      r16    3_1_place_gp_skip_io     0:01:17      0.8
+   astc_lane      r16    3_2_place_iop            0:00:21      0.7
+   astc_lane      r16    3_3_place_gp             0:06:30      1.5
+   astc_lane      r16    3_4_place_resized        0:02:40      1.1
+   astc_lane      r16    3_5_place_dp             0:02:32      1.1
+   astc_lane      r16    4_1_cts                  0:09:24      1.7
+   astc_lane      r16    5_1_grt                  0:20:42      2.5
+   astc_lane      r16    5_2_route                2:22:48     20.7
+   astc_lane      r16    5_3_fillcell             0:00:22      0.9
+   astc_lane      r16    6_1_fill                 0:00:28      0.8
+   astc_lane      r16    6_1_merge                0:00:11      0.7
+   astc_lane      r16    6_report                 0:06:06      2.5
+   astc_encoder   r16    1_1_yosys_canonicalize   0:00:07      0.1
+   astc_encoder   r16    1_2_yosys                0:01:12      0.5
+   astc_encoder   r16    1_synth                  0:00:22      0.7
+   astc_encoder   r16    2_1_floorplan            0:00:50      0.8
+   astc_encoder   r16    2_2_floorplan_macro      0:00:24      0.7
+   astc_encoder   r16    2_3_floorplan_tapcell    0:00:22      0.7
+   astc_encoder   r16    2_4_floorplan_pdn        0:00:26      0.7
+   astc_encoder   r16    3_1_place_gp_skip_io     0:04:32      0.8
+   astc_encoder   r16    3_2_place_iop            0:00:20      0.7
+   astc_encoder   r16    3_3_place_gp             0:37:36      2.2
+   astc_encoder   r16    3_4_place_resized        0:02:01      0.9
+   astc_encoder   r16    3_5_place_dp             0:01:42      1.1
+   astc_encoder   r16    4_1_cts                  0:05:17      1.3
+   astc_encoder   r16    5_1_grt                  0:14:22      3.0
+   astc_encoder   r16    5_2_route                1:59:45     15.2
+   astc_encoder   r16    5_3_fillcell             0:00:25      1.1
+   astc_encoder   r16    6_1_fill                 0:00:20      0.9
+   astc_encoder   r16    total                    3:10:05     15.2
+   astc_lane      r16    total                    3:22:45     20.7
 
-@@SIGNOFF@@
+Lane sign-off
+-------------
+
+The lane's whole sign-off run (``make FLOW_VARIANT=r16 signoff-lane``, 6
+cores, with ``--record``) ended in SIGNOFF FAIL with 22 checks passed, and
+setup, hold and rtl among them for the first time:
+
+.. code-block:: text
+
+   PASS  equiv        5 of 5 items passed, 185 s
+   PASS  electrical   13 of 13 items passed, 430 s
+   FAIL  slack        30 of 31 items passed, 434 s
+           fail pending/*: nothing fails under the pending row astc_lane:slack: remove the row
+   PASS  clocks       10 of 10 items passed, 846 s
+   PASS  drc          3 of 3 items passed, 1192 s
+   PASS  ir           2 of 2 items passed, 1326 s
+   FAIL  rtl          6 of 7 items passed, 1926 s
+           fail pending/*: nothing fails under the pending row astc_lane:rtl: remove the row
+           note: not a full proof: 169 of 22655 compare points rest on 20000 random cycles
+   FAIL  routing      5 of 6 items passed, 884 s
+           fail opens: 7 of 64308 signal nets open: _005946_ (_091174_/A2 on M1 at 58.941 59.247 um does not reach _084679_/A), ...
+
+=====================================  ==============  ==============
+figure (sign-off)                      r12 (r10)       r16
+=====================================  ==============  ==============
+setup, SS                              -26.1 ps        +5.6 ps
+hold, FF                               +7.0 ps         +8.4 ps
+rtl                                    143 unpaired    pass
+IR drop, VDD                           0.497%          0.451%
+power (workload, TT)                   10.5 mW         10.49 mW
+clock insertion, mean at SS            307.9 ps        304.1 ps
+clock skew at SS                       68.9 ps         77.1 ps
+port registers from the mean           42.3 ps         34.8 ps
+SLVT share                             18.8% (placed)  15.6%
+utilization                            63.1%           63.7%
+placed cells                           65,496          64,702
+=====================================  ==============  ==============
+
+The worst setup path is now ``u_axis.row_magnitude[30]`` to
+``u_axis.multiplier[16]`` (+5.6 ps); the error unit's accumulate and compare
+no longer binds. The two rows that were waiting for it (``astc_lane:slack``
+and ``astc_lane:rtl``) were taken out of signoff/pending.
+
+The seven open nets are the final stage's doing. Its ECO swapped one cell's
+threshold, and ``global_route -end_incremental`` then dropped the detailed
+wires of every net that the resizer had marked, while the ECO, now keeping
+a swapped cell's wires, routed nothing. The 6_final.def of r16 lists those
+nets with no routing at all, where 5_route has them complete. The ECO stage
+now routes every connected net that global route left without a wire. It
+was run so on a copy of the final database (variant ``r16e``): it found the
+same seven nets and routed them again.
+
+At this writing r16e's router was still at work, so it has no sign-off
+run yet.
+
+The project's own scripts on the r16 lane: the scan shift simulation
+passes (2 chains of 3,719 flops, 0 mismatches, then a functional reset);
+the clock report fails, with the texel and candidate ports' registers up to
+34.8 ps after the mean at FF and a scan chain's first flop 31.6 ps before it
+at SS, against the plan's 30 ps. The tree builder clocks the ungated
+registers, and with them every port register, about 15 ps after the gated
+ones. flow/scripts/port_clock_balance.tcl pads each clock gate's branch to
+the ungated registers before timing repair; tried on r16's tree at global
+route it put 95 pads on 65 gates and left no port register beyond 20 ps of
+the mean. It takes effect at the lane's next tree.
+

@@ -153,6 +153,24 @@ WNS and TNS are setup figures in ps.
      - 0
      - 1 (router); drc passed on 546 of 2,730 windows
      - 41,337 instances without fill
+   * - :doc:`r16_both_levels`
+     - astc_lane
+     - GDS and sign-off (22 checks pass; 7 open nets from the ECO)
+     - +7.2 (tree), +6.3 (global route), +5.6 (sign-off)
+     - 0
+     - +15 (tree and global route, repaired), +8.4 at FF (sign-off)
+     - 0
+     - 0 after 7 router passes; drc check passed
+     - 8,744 cell area in 13,807 core
+   * - :doc:`r16_both_levels`
+     - astc_encoder
+     - detailed routing, beside the lane
+     - +22.2 (placed), +11.2 (tree), +0.3 (global route)
+     - 0
+     - -17.8 (tree), -21.0 (global route), 2,800 buffers
+     - 0
+     - 0 after 5 router passes
+     - 
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -182,5 +200,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r12_lane_route_signoff
    r13_top_north_clock
    r14_top_route_signoff
+   r16_both_levels
    checks_fail_once
    ci_time

@@ -14,7 +14,8 @@ The specification is in [doc/](doc/plan.rst): the plan with floorplan and
 clocking, the [interface](doc/interface.rst), the bit-exact
 [candidate arithmetic](doc/arithmetic.rst), the generated
 [tables](doc/tables.rst), the [design review](doc/design_review.rst) and the
-[integration notes](doc/integration.rst). The runs record is in
+[integration notes](doc/integration.rst) and the
+[sign-off summary](doc/signoff.rst). The runs record is in
 [runs/](runs/runs.rst).
 
 ## Status
@@ -25,65 +26,75 @@ the top's first trunk clock tree showed it failing setup there (r11). The
 reference model and both testbenches pass, with mutants and coverage passing
 at both levels; coverage has run in CI since the freeze.
 
-The lane is routed to GDS with no DRC violation and has had a whole sign-off
-run (r12). It passed 24 checks, IR drop among them at 0.497% against its
-0.5% share, and failed two. Setup misses by 26.1 ps at 12 endpoints once
-extracted; the timing ECO closes it (+3.9 ps), but its rerouting has not
-finished yet, so r10's figures stand. The `rtl` check pairs 143 of the
-RTL's registers with none, because synthesis renamed register arrays; the
-next synthesis of each level keeps their names.
+Both levels were taken through the flow again from fresh syntheses in r16,
+side by side: the top placed against the placed lane's views, built its
+tree against the lane tree's, and routed while the lane routed.
 
-The top is routed to GDS (r14, one router violation left) and has had its
-first whole sign-off run. It passed 18 checks, DRC, LVS, bench, coverage
-and mutants among them, and setup at every corner. Its gate-level runs fail,
-because the tree hook had put both tile banks' clocks on a gated leaf; that
-is fixed in the scripts and in the ECO stage, which was still running on a
-copy of the database (r14e) at this writing. Hold misses by 15.9 ps at the
-resolve inputs, whose window is narrowed by 5% variation over about 600 ps
-of insertion. Every miss is listed with its figure and cause in
-signoff/pending.
+The lane (r16) met setup (+5.6 ps at SS) and hold (+8.4 ps at FF) in its
+whole sign-off run, with the `rtl` check passing on its fresh synthesis,
+22 checks in all. It failed only on seven nets that the final stage's ECO
+had left open (routing, lvs, parasitics); the ECO stage now routes those,
+and a copy of the database (r16e) was routed so.
+
+The top is routed with no router violation (r16, five passes) but its
+final stage, which reads the routed lane's views, had not finished at this
+writing, so the top's sign-off figures are still r14's. Hold at the
+resolve port's inputs stood at -21.0 ps at global route (r16): 5% variation
+on about 600 ps of insertion narrows the port's window from both sides.
+Every miss is listed with its figure and cause in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane, SS, 5% OCV | 889 ps | -26.1 ps at 12 endpoints, extracted (sign-off) | r12 |
-| hold, lane | 0 ps | +7.0 ps (sign-off, FF) | r12 |
-| clock, top, SS, 5% OCV | 889 ps | met in both modes at every corner, extracted (sign-off) | r14 |
-| hold, top | 0 ps | -15.9 ps at 122 resolve inputs (sign-off, FF); -9.5 ps at `scan_in[15]` (SS) | r14 |
+| clock, lane, SS, 5% OCV | 889 ps | +5.6 ps, extracted (sign-off) | r16 |
+| hold, lane | 0 ps | +8.4 ps (sign-off, FF) | r16 |
+| clock, top, SS, 5% OCV | 889 ps | met in both modes at every corner, extracted (sign-off, r14); +0.3 ps at global route (r16) | r14, r16 |
+| hold, top | 0 ps | -15.9 ps at FF at 122 endpoints, 85 of them resolve inputs (sign-off, r14); -21.0 ps at global route (r16) | r14, r16 |
+| clock insertion and skew, lane | port registers within 30 ps of the mean | 304.1 ps mean at SS, 77.1 ps skew; port registers up to 34.8 ps from the mean (clock report FAIL) | r16 |
 | clock insertion and skew, top | port registers within 30 ps of the mean | 601.9 ps mean at SS, 50.5 ps skew; port registers within 18.4 ps (clock report PASS) | r14 |
-| routing, lane | no overflow, no DRC | 0 DRC after 8 router passes | r12 |
-| scan shift, top | every chain shifts, then a functional reset | 24 chains of 3,995 or 3,996 flops (95,890), 0 mismatches, ports low after reset (`scripts/scan_shift.sh`) | r14 |
-| routing, top | no overflow, no DRC | 0 overflow at global route (5.8% used); 1 router violation after 64 passes, at the abutted shortlist banks | r14 |
+| routing, lane | no overflow, no DRC | 0 overflow, 0 router violations after 7 passes; 7 nets left open by the final stage's ECO, routed again on a copy | r16, r16e |
+| routing, top | no overflow, no DRC | 0 overflow, 0 router violations after 5 passes | r16 |
+| scan shift, lane | every chain shifts, then a functional reset | 2 chains of 3,719 flops, 0 mismatches (`scripts/scan_shift.sh`) | r16 |
+| scan shift, top | every chain shifts, then a functional reset | 24 chains of 3,995 or 3,996 flops (95,890), 0 mismatches, ports low after reset | r14 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
-| mutants | 85% of 30 and 70% of 20 at each level | lane 90% and 95% (r12); top passes | signoff `mutants` |
-| coverage | 90% of lines and branches | lane 100% and 100% (r12); top passes, with exclusions and reasons in signoff/ | signoff `coverage` |
+| mutants | 85% of 30 and 70% of 20 at each level | pass at both levels (lane r16) | signoff `mutants` |
+| coverage | 90% of lines and branches | pass at both levels (lane r16), with exclusions and reasons in signoff/ | signoff `coverage` |
 | lane count | 12 to 16 | 12 | r01 |
-| cells | about 327,000 placed | lane 57,948 synthesized, 63,894 placed (r12); top 41,337 instances routed, with taps and without fill (r14) | r12, r14 |
-| lane outline | 2:3 at 58% | 147.0 x 98.0 um die, 63.1% after routing | r12 |
+| cells | about 327,000 placed (716,000 as corrected in the specification) | lane 57,712 synthesized and 64,702 placed (r16); top 41,337 instances without fill (r14); about 818,000 placed in all | r16, r14 |
+| lane outline | 2:3 at 58%, at most 14,700 um2 | 146.61 x 97.74 um (14,330 um2), 58.1% at the start, 63.7% after routing | r16 |
 | channels | at most 12 um | 4 um with hard blockages | r08 |
-| SLVT share | at most 25% per level | lane 18.8% (r10 placed), top 9.3% (r08) | r10, r08 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.497% with the workload's 10.5 mW (r12); top not judged, the workload fails on its final netlist (r14) | r12, r14 |
-| flat timing | met across the hierarchy | -26.1 ps setup at SS (in the lane), -15.1 ps hold at FF (a scan path between columns 4 and 5), `scripts/flat_timing.sh` FAIL | r14 |
-| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: drc and lvs pass, SIGNOFF FAIL on slack and rtl (r12); top: drc (546 of 2,730 windows) and lvs pass, SIGNOFF FAIL on 11 checks (r14) | r12, r14 |
+| SLVT share | at most 25% per level | lane 15.6% (r16, final); top 9.3% (r08, placed) | r16, r08 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.451% with the workload's 10.49 mW (r16); top not judged, the workload fails on its final netlist (r14) | r16, r14 |
+| flat timing | met across the hierarchy | -26.1 ps setup at SS (in the r10 lane), -15.1 ps hold at FF (a scan path between columns 4 and 5), `scripts/flat_timing.sh` FAIL | r14 |
+| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: drc passes, SIGNOFF FAIL on 7 open nets (routing, lvs, parasitics); top: drc (546 of 2,730 windows) and lvs pass, SIGNOFF FAIL on 11 checks (r14) | r16, r14 |
 
+The planned size was corrected in the specification (Size) to about
+716,000 cells (12 lanes of about 58,000 and 20,000 of the top's own), against
+the requirements' 327,000, since the lane came to 2.2 times its estimate.
 The bench, mutant and coverage figures of the top come from the commit that
 carries this README. The flow runs name their commits in their records.
 
 Closed: specification with its design review, model with a decoder check of
 every packed block, RTL of both levels (frozen), testbenches passing on the
 RTL, mutants and coverage of both levels, constraints by mode, floorplan,
-power grid, scan stitching and clock tree scripts, both levels to GDS with a
-whole sign-off run each, and the floorplan and early sign-off checks in CI.
+power grid, scan stitching and clock tree scripts, both levels to GDS,
+hand-off views (`make lane-handoff top-handoff`), the sign-off summary
+(`make summary`, doc/signoff.rst), the project's own checks each seen to
+fail on a bad input, and CI with its checks side by side.
 
 Open, with their figures in signoff/pending and the runs record:
-- the lane's setup miss (the ECO's rerouting) and its `rtl` check (the next
-  synthesis),
-- the top's gate-level runs, power and drop (the tile banks' clocks, fixed
-  for the next run and in the ECO stage), its resolve port window, the
-  `rtl` check (the next synthesis), the lane abstract in its layout, and the
-  last router violation at the shortlist banks,
+- the top's final stage and its sign-off on the r16 databases; on r14 its
+  gate-level runs, power and drop (the tile banks' clocks, fixed since),
+  the resolve port window, the `rtl` check (the next synthesis, now run in
+  r16), the lane abstract in its layout (fixed by the abstract written once
+  its pins are placed) and the last router violation (none in r16),
+- the lane's port registers against the plan's 30 ps (clock report), fixed
+  in the tree scripts for the lane's next tree,
+- the lane's and the top's router time (2 h 23 min and 2 h 0 min side by
+  side in r16), for which the lane's placement density is the next change,
+- one clean `make -k -j2 signoff` from an empty build,
 - the lane's size, 2.2 times the plan (r01), which sets the total near
-  730,000 placed cells.
+  818,000 placed cells.
 
 ## Tools
 
@@ -103,7 +114,9 @@ decoder.
 | `make bench` | sign-off's lock, design and bench checks of both levels |
 | `make xcheck` | four-state simulation of the whole encoder in Icarus |
 | `make lane-place top-place` | the flow of each level through placement (also `-cts`, `-route`, `-final`, `-gds`) |
-| `make signoff` | every level to GDS, then sign-off with `--record` and the post-layout scripts; hours, outside CI |
+| `make -k -j2 signoff` | both levels to GDS side by side, then sign-off with `--record`, the post-layout scripts and the hand-off views; hours, outside CI |
+| `make lane-handoff top-handoff` | hand-off views of each level into build/handoff/ |
+| `make summary LANE_RUN=... TOP_RUN=...` | doc/signoff.rst from the sign-off runs |
 | `make bumps` | regenerates the top's bump feed points for the drop analysis from its supply grid |
 | `make check-lane-floorplan` | holds the placed lane to the floorplan and scan targets |
 | `make early-lane early-top` | sign-off's early checks of the constraints and taps |
