@@ -31,6 +31,24 @@ proc register_arrivals {} {
     return $arrivals
 }
 
+# Arrivals grouped by a key of each register's clock net
+proc arrivals_by {arrivals key} {
+    set groups {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set cell [$pin instance]
+        set name [get_full_name $cell]
+        if {![dict exists $arrivals $name]} continue
+        set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
+        if {$net eq "NULL"} continue
+        dict lappend groups [{*}$key $net] [dict get $arrivals $name]
+    }
+    return $groups
+}
+
+proc net_name {net} {
+    return [$net getName]
+}
+
 proc mean_of {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -84,15 +102,7 @@ set ::port_clock_pads 0
 # Each clock gate whose registers come earlier than the ungated ones gets
 # pads ahead of its clock pin.
 set arrivals [register_arrivals]
-set by_source {}
-foreach pin [sta::all_registers -clock_pins] {
-    set cell [$pin instance]
-    set name [get_full_name $cell]
-    if {![dict exists $arrivals $name]} continue
-    set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
-    if {$net eq "NULL"} continue
-    dict lappend by_source [clock_source $net] [dict get $arrivals $name]
-}
+set by_source [arrivals_by $arrivals clock_source]
 if {![dict exists $by_source port]} {
     error "port_clock_balance: no register on the ungated clock"
 }
@@ -135,18 +145,10 @@ foreach port [get_ports *] {
 }
 
 # Leaf nets by the mean arrival of their registers, with their drivers
-set leaves {}
-foreach pin [sta::all_registers -clock_pins] {
-    set cell [$pin instance]
-    set name [get_full_name $cell]
-    if {![dict exists $arrivals $name]} continue
-    set net [[[sta::sta_to_db_inst $cell] findITerm CLK] getNet]
-    if {$net eq "NULL"} continue
-    dict lappend leaves [$net getName] [dict get $arrivals $name]
-}
+set leaves [arrivals_by $arrivals net_name]
 set near_mean {}
 dict for {name values} $leaves {
-    set leaf_arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set leaf_arrival [mean_of $values]
     if {abs($leaf_arrival - $mean) > 8.0} continue
     set net [$block findNet $name]
     foreach iterm [$net getITerms] {
