@@ -10,7 +10,10 @@ as soon as the lane is placed. The lane ran with 8 threads and the top with
 The commands were the make targets of this commit's flow, started by hand
 stage by stage (``make FLOW_VARIANT=r16 lane-cts``, the lane's global route
 and router, ``make top-place``, ``make top-cts`` and so on), so that each
-stage could be judged before the next one started.
+stage could be judged before the next one started. The flow's scripts
+changed during the run (commits ``22a00cf`` to ``d8f7985``), and each
+change is named below where a stage first used it. The lane ended signed
+off, as variant ``r16n`` (below).
 
 What changed
 ------------
@@ -259,8 +262,49 @@ now routes every connected net that global route left without a wire. It
 was run so on a copy of the final database (variant ``r16e``): it found the
 same seven nets and routed them again.
 
-At this writing r16e's router was still at work, so it has no sign-off
-run yet.
+That rerouting met the router's stop of r14's lane ECO again, 40 minutes
+in, at a flop the repair had not touched, and the retry began its pin
+access anew:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_weights.point_y\[1\]$_DFF_P_/D does not have access point
+   router stopped at u_weights.point_y\[1\]$_DFF_P_, attempt 1: 106 nets routed again
+
+It was ended there to free the cores. The lane was then finished once more
+straight from its routed database, with no ECO (variant ``r16n``: the
+flow's fill and final report on r16's 5_route.odb, its GDS and views), since
+the ECO's one swap had gained only 2.7 ps over a setup slack that the
+flow's extraction already put at +2.9 ps.
+
+The whole sign-off run on r16n (``make FLOW_VARIANT=r16n
+LANE_SIGNOFF_CORES=14 signoff-lane``, with ``--record``) passed every
+check that applies:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 198 s
+   PASS  slack        30 of 30 items passed, 203 s
+   PASS  lvs          7 of 7 items passed, 376 s
+   PASS  routing      6 of 6 items passed, 581 s
+   PASS  ir           2 of 2 items passed, 606 s
+   PASS  drc          3 of 3 items passed, 620 s
+   PASS  rtl          6 of 6 items passed, 1218 s
+   SIGNOFF PASS astc_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+=====================================  ==============  ==============
+figure (sign-off)                      r16             r16n
+=====================================  ==============  ==============
+setup, SS                              +5.6 ps         +2.9 ps
+hold, FF                               +8.4 ps         +8.4 ps
+open nets                              7               0
+IR drop, VDD                           0.451%          0.451%
+power (workload, TT)                   10.49 mW        10.49 mW
+verdict                                FAIL            PASS
+=====================================  ==============  ==============
+
+The lane's own scripts were run on r16; r16n differs from it only by the
+one threshold swap and the seven nets' wires.
 
 The project's own scripts on the r16 lane: the scan shift simulation
 passes (2 chains of 3,719 flops, 0 mismatches, then a functional reset);

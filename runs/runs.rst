@@ -155,8 +155,8 @@ WNS and TNS are setup figures in ps.
      - 41,337 instances without fill
    * - :doc:`r16_both_levels`
      - astc_lane
-     - GDS and sign-off (22 checks pass; 7 open nets from the ECO)
-     - +7.2 (tree), +6.3 (global route), +5.6 (sign-off)
+     - GDS and sign-off: 22 checks pass, 7 open nets from the ECO (r16); SIGNOFF PASS without the ECO (r16n)
+     - +7.2 (tree), +6.3 (global route), +5.6 (r16), +2.9 (r16n, sign-off)
      - 0
      - +15 (tree and global route, repaired), +8.4 at FF (sign-off)
      - 0

@@ -20,8 +20,8 @@ astc_lane,excepted_endpoints,0
 astc_lane,exceptions,2
 astc_lane,hold_slack_ns,0.008397
 astc_lane,period_ns,0.889
-astc_lane,power_mw,10.4933
-astc_lane,setup_slack_ns,0.00558
+astc_lane,power_mw,10.4949
+astc_lane,setup_slack_ns,0.002877
 astc_lane,synth_cells,57712
 astc_lane,timed_endpoints,30172
-astc_lane,wire_length_um,302240
+astc_lane,wire_length_um,302504

@@ -20,7 +20,7 @@ clocking, the [interface](doc/interface.rst), the bit-exact
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `c506214`:
+The design is **not signed off**: the lane is, the top is not. The RTL is frozen at commit `c506214`:
 the last change kept `blk_ready` off the output buffer's clock gates, after
 the top's first trunk clock tree showed it failing setup there (r11). The
 reference model and both testbenches pass, with mutants and coverage passing
@@ -30,28 +30,30 @@ Both levels were taken through the flow again from fresh syntheses in r16,
 side by side: the top placed against the placed lane's views, built its
 tree against the lane tree's, and routed while the lane routed.
 
-The lane (r16) met setup (+5.6 ps at SS) and hold (+8.4 ps at FF) in its
-whole sign-off run, with the `rtl` check passing on its fresh synthesis,
-22 checks in all. It failed only on seven nets that the final stage's ECO
-had left open (routing, lvs, parasitics); the ECO stage now routes those,
-and a copy of the database (r16e) was routed so.
+The lane is **signed off**: SIGNOFF PASS with 27 checks passed (r16n,
+its routed r16 database finished without the ECO step), with setup +2.9 ps
+at SS, hold +8.4 ps at FF, the `rtl` check, drc and lvs passing. The lane's
+own clock report still fails (port registers up to 34.8 ps from the mean
+against the plan's 30 ps), which the tree scripts now fix from the next
+lane tree on.
 
-The top is routed with no router violation (r16, five passes) but its
-final stage, which reads the routed lane's views, had not finished at this
-writing, so the top's sign-off figures are still r14's. Hold at the
+The top is routed with no router violation (r16, five passes). Its final
+report with the routed lane's views read -7.1 ps of setup and -20.1 ps of
+hold (flow extraction), and its ECO was stopped to give the lane the cores,
+so the top's sign-off figures are still r14's. Hold at the
 resolve port's inputs stood at -21.0 ps at global route (r16): 5% variation
 on about 600 ps of insertion narrows the port's window from both sides.
 Every miss is listed with its figure and cause in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane, SS, 5% OCV | 889 ps | +5.6 ps, extracted (sign-off) | r16 |
-| hold, lane | 0 ps | +8.4 ps (sign-off, FF) | r16 |
+| clock, lane, SS, 5% OCV | 889 ps | +2.9 ps, extracted (sign-off) | r16n |
+| hold, lane | 0 ps | +8.4 ps (sign-off, FF) | r16n |
 | clock, top, SS, 5% OCV | 889 ps | met in both modes at every corner, extracted (sign-off, r14); +0.3 ps at global route (r16) | r14, r16 |
 | hold, top | 0 ps | -15.9 ps at FF at 122 endpoints, 85 of them resolve inputs (sign-off, r14); -21.0 ps at global route (r16) | r14, r16 |
 | clock insertion and skew, lane | port registers within 30 ps of the mean | 304.1 ps mean at SS, 77.1 ps skew; port registers up to 34.8 ps from the mean (clock report FAIL) | r16 |
 | clock insertion and skew, top | port registers within 30 ps of the mean | 601.9 ps mean at SS, 50.5 ps skew; port registers within 18.4 ps (clock report PASS) | r14 |
-| routing, lane | no overflow, no DRC | 0 overflow, 0 router violations after 7 passes; 7 nets left open by the final stage's ECO, routed again on a copy | r16, r16e |
+| routing, lane | no overflow, no DRC | 0 overflow, 0 router violations after 7 passes, no open net (sign-off routing and lvs) | r16, r16n |
 | routing, top | no overflow, no DRC | 0 overflow, 0 router violations after 5 passes | r16 |
 | scan shift, lane | every chain shifts, then a functional reset | 2 chains of 3,719 flops, 0 mismatches (`scripts/scan_shift.sh`) | r16 |
 | scan shift, top | every chain shifts, then a functional reset | 24 chains of 3,995 or 3,996 flops (95,890), 0 mismatches, ports low after reset | r14 |
@@ -64,9 +66,9 @@ Every miss is listed with its figure and cause in signoff/pending.
 | lane outline | 2:3 at 58%, at most 14,700 um2 | 146.61 x 97.74 um (14,330 um2), 58.1% at the start, 63.7% after routing | r16 |
 | channels | at most 12 um | 4 um with hard blockages | r08 |
 | SLVT share | at most 25% per level | lane 15.6% (r16, final); top 9.3% (r08, placed) | r16, r08 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.451% with the workload's 10.49 mW (r16); top not judged, the workload fails on its final netlist (r14) | r16, r14 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.451% with the workload's 10.49 mW (r16n); top not judged, the workload fails on its final netlist (r14) | r16, r14 |
 | flat timing | met across the hierarchy | -26.1 ps setup at SS (in the r10 lane), -15.1 ps hold at FF (a scan path between columns 4 and 5), `scripts/flat_timing.sh` FAIL | r14 |
-| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: drc passes, SIGNOFF FAIL on 7 open nets (routing, lvs, parasitics); top: drc (546 of 2,730 windows) and lvs pass, SIGNOFF FAIL on 11 checks (r14) | r16, r14 |
+| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks (r16n); top: drc (546 of 2,730 windows) and lvs pass, SIGNOFF FAIL on 11 checks (r14) | r16n, r14 |
 
 The planned size was corrected in the specification (Size) to about
 716,000 cells (12 lanes of about 58,000 and 20,000 of the top's own), against
