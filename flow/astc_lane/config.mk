@@ -41,7 +41,15 @@ export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(FLOW_DIR)/scripts/lane_pdn.tcl
 
 # placement
-export PLACE_DENSITY_LB_ADDON = 0.2
+# With a target density of 0.71 (lower bound 0.62 plus 0.2 of the rest) the
+# placer packed the cells into an oval in the middle of the die and left its
+# corners empty; the router's first pass then left 4,866 end-of-line
+# keep-out violations on M2 between neighbouring cells' pins (r16). A lower
+# target spreads the cells over the whole die, and one site of padding on
+# each side of a cell, in both placers, leaves room for the pins' M2 access.
+export PLACE_DENSITY_LB_ADDON = 0.05
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
 

@@ -20,6 +20,23 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# A database that meets setup and hold at both corners, with no slew or
+# capacitance violation, is kept as routed (the fanout count crashes
+# OpenSTA in this session, in CheckFanouts::check). The router's first
+# pass visits every region however small the change: r16's lane swapped one
+# threshold for 2.7 ps it did not need, and the router then stopped at
+# DRT-1231 after 40 minutes.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "before the ECO: setup $setup_slack ps, hold $hold_slack ps, limit violations $limit_violations"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0} {
+    puts "timing met: the routed database is kept without change"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit 0
+}
+
 # cells and their connections before the repair
 # A threshold swap keeps the cell's layout but for its implant, so a cell's
 # state is its master without the threshold suffix, its place and its
