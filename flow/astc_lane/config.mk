@@ -60,6 +60,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 # Clock gates' branches padded to the ungated registers, and port registers
 # to the mean arrival, before timing repair (flow/scripts/port_clock_balance.tcl)
 export PORT_CLOCK_BALANCE = 1
+# Hold is repaired to 15 ps above the 8 ps uncertainty at the tree and at
+# global route, on estimated wires: the routed and extracted r16 lane kept
+# +8.4 ps of it at FF in sign-off, so about 7 ps go between the estimate and
+# extraction, and the rest is left for the top, where the lane's ports see
+# the top's wires and clock.
 export HOLD_SLACK_MARGIN = 15
 # The routed lane read up to 27 ps worse than at global route, on nets of
 # long wire to many sinks (r12), so repair keeps that much in hand.

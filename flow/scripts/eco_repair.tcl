@@ -95,6 +95,46 @@ unset_dont_touch [get_cells -of_objects [all_registers -clock_pins]]
 # register that is dont_touch (RSZ-3009).
 repair_timing -hold -hold_margin 3 -verbose
 
+# The resizer's hold repair can stop short of its margin (RSZ-0064): r16's
+# top kept gen_spine[5].u_stage.data_a[14] at -7.7 ps through 250 rounds,
+# on a net of one lane output and one flop with 650 ps of setup slack. Each
+# endpoint still short of the margin then gets buffers in front of its pin,
+# one a round, while its setup slack keeps 30 ps (a BUFx2 at SS with its
+# wire) above the margin.
+proc pad_hold_endpoints {margin rounds} {
+    set cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+    set padded 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        # Path ends lapse once the netlist changes, so the endpoints are
+        # taken by name first.
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 10000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            if {![$pin is_top_level_port]} {
+                lappend endpoints [get_full_name $pin]
+            }
+        }
+        set padded_now 0
+        foreach name $endpoints {
+            set pin [get_pins $name]
+            if {[get_property $pin slack_max] < $margin + 30} continue
+            incr ::eco_hold_pads
+            insert_buffer -buffer_cell $cell -load_pins $name \
+                -buffer_name eco_hold_$::eco_hold_pads -net_name eco_hold_${::eco_hold_pads}_net
+            incr padded_now
+        }
+        puts "hold padding round $round: [llength $endpoints] endpoints short of $margin ps, $padded_now buffers"
+        incr padded $padded_now
+        if {$padded_now == 0} break
+    }
+    return $padded
+}
+set ::eco_hold_pads 0
+puts "hold buffers in front of endpoints: [pad_hold_endpoints 3 4]"
+report_worst_slack -max
+report_worst_slack -min
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
