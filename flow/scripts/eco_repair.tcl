@@ -137,7 +137,24 @@ report_worst_slack -min
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# Cells that the repair left as they were keep their places, so that only
+# new and resized cells move: on r16's top, detailed placement moved 530
+# untouched cells to make room for 36 hold buffers, and 6,931 nets were
+# routed again.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] eq [cell_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "cells held in place: [llength $locked]"
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets whose cells changed or moved, or whose pins changed, are routed
