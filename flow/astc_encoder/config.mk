@@ -85,6 +85,11 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 20 -repa
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_post.tcl
+# Port registers padded or moved towards the mean arrival before timing
+# repair (flow/scripts/port_clock_balance.tcl): r16's resolve registers
+# spread from 47 ps before the mean (clocks, port_skew at SS) to the late
+# ones whose hold misses by 14.1 ps at FF.
+export PORT_CLOCK_BALANCE = 1
 export HOLD_SLACK_MARGIN = 5
 
 # global route
