@@ -39,6 +39,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_LIB)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(LANE_LIB)typ.lib)
 export ASAP7_USE_VT = LVT RVT SLVT
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+# Clock wire capacitance against M5's, fitted to r16's extraction (flow/scripts/layer_rc.tcl):
+# with 0.65 the estimate is 6.3 ps later on average (7.8 ps of spread), with 0.8 39 ps later.
+export CLOCK_WIRE_CAP_SCALE = 0.65
 
 # synthesis
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_canonicalize.tcl

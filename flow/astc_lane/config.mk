@@ -23,6 +23,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export ASAP7_USE_VT = LVT RVT SLVT
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+# Clock wire capacitance against M5's, fitted to r16's extraction (flow/scripts/layer_rc.tcl):
+# with 0.8 the estimate is 3.9 ps later on average (3.1 ps of spread), with 0.65 12.5 ps earlier.
+export CLOCK_WIRE_CAP_SCALE = 0.8
 
 # synthesis
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_canonicalize.tcl
@@ -41,15 +44,12 @@ export MAX_ROUTING_LAYER = M6
 export PDN_TCL = $(FLOW_DIR)/scripts/lane_pdn.tcl
 
 # placement
-# With a target density of 0.71 (lower bound 0.62 plus 0.2 of the rest) the
-# placer packed the cells into an oval in the middle of the die and left its
-# corners empty; the router's first pass then left 4,866 end-of-line
-# keep-out violations on M2 between neighbouring cells' pins (r16). A lower
-# target spreads the cells over the whole die, and one site of padding on
-# each side of a cell, in both placers, leaves room for the pins' M2 access.
-export PLACE_DENSITY_LB_ADDON = 0.05
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# The placer packs to a target density of about 0.71 (lower bound 0.62 plus
+# 0.2 of the rest), into an oval in the middle of the die. Spreading the
+# cells over the whole die (add-on 0.05 and one site of padding, r17) left
+# the router's first pass with 14,697 violations against 15,626, with 10%
+# more wire, and its first two passes took longer, so the add-on stays.
+export PLACE_DENSITY_LB_ADDON = 0.2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
 
