@@ -128,6 +128,16 @@ the libraries that every stage reads again (about 25 s each). The first two
 make the placed lane and the last comes with running the stages as the
 release flow does, so they stay.
 
+Run at commit 3a3f37b
+---------------------
+
+``bash .ci/run`` from a fresh clone of commit ``3a3f37b`` (empty build, an
+empty home folder) beside the top's sign-off run on 7 cores took 1,203 s
+and passed: every check it runs passed, with both levels' early and bench
+runs PARTIAL as their ``--only`` and ``--early`` leave the rest out. The
+lane's placement setting had gone back to r16's by then, and the clock
+estimate's scale (flow/scripts/layer_rc.tcl) was in.
+
 Not checked
 -----------
 

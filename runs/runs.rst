@@ -171,6 +171,24 @@ WNS and TNS are setup figures in ps.
      - 0
      - 0 after 5 router passes
      - 
+   * - :doc:`r17_top_final_signoff`
+     - astc_encoder
+     - final stage with the routed lane's views (ECO, 36 hold buffers), GDS and sign-off (r16)
+     - -13.9 before the ECO, +5.2 after it; met at every corner (sign-off)
+     - 0
+     - -29.7 before the ECO, -8.4 after it; -14.1 at FF at 46 endpoints (sign-off)
+     - 0
+     - 0 after the ECO's 5 router passes; lvs passes
+     - 
+   * - :doc:`r17_top_final_signoff`
+     - astc_lane
+     - cells spread over the die (r17), stopped in its third router pass (out of memory)
+     - 
+     - 
+     - 123 buffers at global route
+     - 0
+     - 14,697 after the first pass, 1,721 after the second
+     - 447.6 mm of global-route wire
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -201,5 +219,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r13_top_north_clock
    r14_top_route_signoff
    r16_both_levels
+   r17_top_final_signoff
    checks_fail_once
    ci_time
