@@ -8,7 +8,7 @@ probe ranks a shortlist of candidate encodings, twelve hardened candidate
 lanes try them on a shared texel stream, and the top packs the least-error
 candidate. It is built as a hard macro in ASAP7 at 1.125 GHz (889 ps).
 
-![Top level after routing (r14): twelve lanes in two rows around the spine](runs/pictures/astc_encoder_route_r14.png)
+![Top level after its final stage (r16): twelve lanes in two rows around the spine](runs/pictures/astc_encoder_final_r16.png)
 
 The specification is in [doc/](doc/plan.rst): the plan with floorplan and
 clocking, the [interface](doc/interface.rst), the bit-exact
@@ -37,24 +37,33 @@ own clock report still fails (port registers up to 34.8 ps from the mean
 against the plan's 30 ps), which the tree scripts now fix from the next
 lane tree on.
 
-The top is routed with no router violation (r16, five passes). Its final
-report with the routed lane's views read -7.1 ps of setup and -20.1 ps of
-hold (flow extraction), and its ECO was stopped to give the lane the cores,
-so the top's sign-off figures are still r14's. Hold at the
-resolve port's inputs stood at -21.0 ps at global route (r16): 5% variation
-on about 600 ps of insertion narrows the port's window from both sides.
+The top has been through its final stage with the routed lane's views and
+a whole sign-off run (r16, runs record r17). Its ECO swapped 7 thresholds
+and added 36 hold buffers, and the router cleared its changes in five
+passes. Setup then passes at every corner in both modes; equiv, gatesim,
+power, electrical, macros, routing, rtl and lvs pass at the top for the
+first time. It fails on three counts: hold misses by 14.1 ps at FF at 46
+endpoints, the worst at the resolve port's inputs, whose window is too
+narrow for both checks on this tree; clocks, with 97.7 ps of clock slew at
+TT at four scan hand-off registers that the tree builder hung on upper
+tree nets, and one resolve register 47.3 ps before the mean; and VSS drops
+3.51% against the top's 2.5% (VDD 1.64%), for a cause not yet found. The
+tree scripts now give such registers a leaf buffer and estimate the clock
+wires with a capacitance fitted to extraction (the top's estimate was 82
+ps late at SS), from the top's next tree on; the resolve window and the
+VSS drop are open.
 Every miss is listed with its figure and cause in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane, SS, 5% OCV | 889 ps | +2.9 ps, extracted (sign-off) | r16n |
 | hold, lane | 0 ps | +8.4 ps (sign-off, FF) | r16n |
-| clock, top, SS, 5% OCV | 889 ps | met in both modes at every corner, extracted (sign-off, r14); +0.3 ps at global route (r16) | r14, r16 |
-| hold, top | 0 ps | -15.9 ps at FF at 122 endpoints, 85 of them resolve inputs (sign-off, r14); -21.0 ps at global route (r16) | r14, r16 |
+| clock, top, SS, 5% OCV | 889 ps | met in both modes at every corner, extracted (sign-off) | r16 |
+| hold, top | 0 ps | -14.1 ps at FF at 46 endpoints, the worst at resolve inputs; -4.5 ps at TT at 2, -2.4 ps at SS at one scan input (sign-off, after the ECO) | r16 |
 | clock insertion and skew, lane | port registers within 30 ps of the mean | 304.1 ps mean at SS, 77.1 ps skew; port registers up to 34.8 ps from the mean (clock report FAIL) | r16 |
-| clock insertion and skew, top | port registers within 30 ps of the mean | 601.9 ps mean at SS, 50.5 ps skew; port registers within 18.4 ps (clock report PASS) | r14 |
+| clock insertion and skew, top | port registers within 30 ps of the mean | 606.0 ps mean at SS, 87.4 ps skew; resolve registers up to 47.3 ps before the mean (clock report FAIL) | r16 |
 | routing, lane | no overflow, no DRC | 0 overflow, 0 router violations after 7 passes, no open net (sign-off routing and lvs) | r16, r16n |
-| routing, top | no overflow, no DRC | 0 overflow, 0 router violations after 5 passes | r16 |
+| routing, top | no overflow, no DRC | 0 overflow, 0 router violations after 5 passes and after the ECO's 5; sign-off routing and lvs pass | r16 |
 | scan shift, lane | every chain shifts, then a functional reset | 2 chains of 3,719 flops, 0 mismatches (`scripts/scan_shift.sh`) | r16 |
 | scan shift, top | every chain shifts, then a functional reset | 24 chains of 3,995 or 3,996 flops (95,890), 0 mismatches, ports low after reset | r14 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
@@ -62,11 +71,11 @@ Every miss is listed with its figure and cause in signoff/pending.
 | mutants | 85% of 30 and 70% of 20 at each level | pass at both levels (lane r16) | signoff `mutants` |
 | coverage | 90% of lines and branches | pass at both levels (lane r16), with exclusions and reasons in signoff/ | signoff `coverage` |
 | lane count | 12 to 16 | 12 | r01 |
-| cells | about 327,000 placed (716,000 as corrected in the specification) | lane 57,712 synthesized and 64,702 placed (r16); top 41,337 instances without fill (r14); about 818,000 placed in all | r16, r14 |
+| cells | about 327,000 placed (716,000 as corrected in the specification) | lane 57,712 synthesized and 64,702 placed (r16); top 40,860 without fill, with 12 lanes and 5 SRAMs (r16); 817,284 placed in all | r16 |
 | lane outline | 2:3 at 58%, at most 14,700 um2 | 146.61 x 97.74 um (14,330 um2), 58.1% at the start, 63.7% after routing | r16 |
 | channels | at most 12 um | 4 um with hard blockages | r08 |
-| SLVT share | at most 25% per level | lane 15.6% (r16, final); top 9.3% (r08, placed) | r16, r08 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.451% with the workload's 10.49 mW (r16n); top not judged, the workload fails on its final netlist (r14) | r16, r14 |
+| SLVT share | at most 25% per level | lane 15.6%, top 5.4% (final databases) | r16 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.451% with the workload's 10.49 mW (r16n); top VSS 3.51% (FAIL) and VDD 1.64% with the workload's 172 mW (r16) | r16n, r16 |
 | flat timing | met across the hierarchy | -26.1 ps setup at SS (in the r10 lane), -15.1 ps hold at FF (a scan path between columns 4 and 5), `scripts/flat_timing.sh` FAIL | r14 |
 | DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks (r16n); top: drc (546 of 2,730 windows) and lvs pass, SIGNOFF FAIL on 11 checks (r14) | r16n, r14 |
 
@@ -85,11 +94,9 @@ hand-off views (`make lane-handoff top-handoff`), the sign-off summary
 fail on a bad input, and CI with its checks side by side.
 
 Open, with their figures in signoff/pending and the runs record:
-- the top's final stage and its sign-off on the r16 databases; on r14 its
-  gate-level runs, power and drop (the tile banks' clocks, fixed since),
-  the resolve port window, the `rtl` check (the next synthesis, now run in
-  r16), the lane abstract in its layout (fixed by the abstract written once
-  its pins are placed) and the last router violation (none in r16),
+- the top's hold at the resolve port's inputs and its clock checks (a tree
+  with the fitted clock estimate and leaf buffers, tried at the tree and at
+  global route in r16c), and its VSS drop (r16),
 - the lane's port registers against the plan's 30 ps (clock report), fixed
   in the tree scripts for the lane's next tree,
 - the lane's and the top's router time (2 h 23 min and 2 h 0 min side by
