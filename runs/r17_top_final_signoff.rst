@@ -111,8 +111,30 @@ The shift mode fails the same hold items. equiv, electrical, power,
 macros, gatesim and routing pass, with only their r14 pending rows
 failing, so those rows are removed; rtl passes at the top for the first
 time (r16's synthesis), and so do lvs, crossings, bench, coverage and
-mutants. The verdict and the checks that ran after this record was written
-are in runs/signoff.csv and doc/signoff.rst.
+mutants. drc passed on its 546 windows in 8,388 s, the longest check, and
+levels failed only on its pending row, since the lane's run now passes. The
+verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL astc_encoder (not signed off): 19 passed; failed: gatesim, equiv, macros, routing, power, electrical, levels; open: ir, slack, clocks
+
+With the seven rows removed, only slack, clocks and ir are left. Besides
+the resolve inputs, hold at FF misses on lane-to-spine paths (-2.4 ps,
+``gen_spine[5].u_stage.data_b[18]``) and on a select word's scan input
+(-3.4 ps); doc/signoff.rst has the classes, regenerated from this run
+(scripts/signoff_summary.py now takes a check that failed on a pending row,
+"open", as one that ran).
+
+Post-layout scripts on the same databases: the top's clock report fails
+(606.0 ps mean insertion at SS, 87.4 ps of skew, a resolve register 47.3
+ps before the mean), and flat timing of both final netlists with their
+SPEFs meets setup (+5.6 ps at SS, inside lane 5, where r14's flat run read
+-26.1 ps in the r10 lane) and fails hold: -15.1 ps at FF at
+``u_rsv_port.beat_data[126]`` and -6.5 ps at SS at
+``gen_spine[5].u_stage.tex_index_out[5]/SI``, a scan path into spine stage 5.
+Its first run was killed by the kernel for memory beside the sign-off's
+checks and was run again alone. The top's scan shift was not run on r16.
 
 Causes, as far as they were traced:
 
@@ -229,6 +251,7 @@ step                       wall        peak GB  threads
 top ECO (r16)              2:14        17.2     7
 top final report           0:10:09     4.2      7
 top GDS                    0:00:27     0.9      1
+top sign-off               2:24        11       7 (drc 8,388 s)
 top tree step (r16c)       0:04:52     1.4      7
 lane r17 to its router     0:46        2.5      8
 lane r17 global route      0:12:43     2.5      8

@@ -178,7 +178,7 @@ WNS and TNS are setup figures in ps.
      - 0
      - -29.7 before the ECO, -8.4 after it; -14.1 at FF at 46 endpoints (sign-off)
      - 0
-     - 0 after the ECO's 5 router passes; lvs passes
+     - 0 after the ECO's 5 router passes; drc and lvs pass
      - 
    * - :doc:`r17_top_final_signoff`
      - astc_lane

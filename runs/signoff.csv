@@ -1,18 +1,19 @@
 name,figure,value
 astc_encoder,bench_cycles_per_block_4x4,80
 astc_encoder,bench_cycles_per_block_6x6,140
-astc_encoder,cell_area_um2,4876.82
-astc_encoder,core_area_um2,259945
-astc_encoder,die_area_um2,264936
+astc_encoder,cell_area_um2,4815.12
+astc_encoder,core_area_um2,258712
+astc_encoder,die_area_um2,263690
 astc_encoder,excepted_endpoints,8
 astc_encoder,exceptions,6
-astc_encoder,hold_slack_ns,-0.015868
+astc_encoder,hold_slack_ns,-0.014132
 astc_encoder,max_delays_ns,10.889
 astc_encoder,period_ns,0.889
-astc_encoder,setup_slack_ns,3.3e-05
-astc_encoder,synth_cells,25139
-astc_encoder,timed_endpoints,30172
-astc_encoder,wire_length_um,453876
+astc_encoder,power_mw,171.827
+astc_encoder,setup_slack_ns,0.006821
+astc_encoder,synth_cells,24845
+astc_encoder,timed_endpoints,30140
+astc_encoder,wire_length_um,450971
 astc_lane,cell_area_um2,8744.03
 astc_lane,core_area_um2,13806.5
 astc_lane,die_area_um2,14329.7

@@ -22,7 +22,8 @@ HOLD_KINDS = ("hold", "output hold", "removal")
 # have ended without a figure, which the summary then reports as not measured
 TIMED_CHECKS = ("size", "placement", "slack", "clocks", "electrical")
 MEASURED_CHECKS = ("routing", "power", "ir", "drc", "lvs")
-RAN = ("pass", "fail")
+# A check that failed on a pending row ("open") ran and gives its figures.
+RAN = ("pass", "fail", "open")
 
 NUMBER = r"(-?\d+(?:\.\d+)?(?:e[-+]?\d+)?)"
 

@@ -76,8 +76,8 @@ Every miss is listed with its figure and cause in signoff/pending.
 | channels | at most 12 um | 4 um with hard blockages | r08 |
 | SLVT share | at most 25% per level | lane 15.6%, top 5.4% (final databases) | r16 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.451% with the workload's 10.49 mW (r16n); top VSS 3.51% (FAIL) and VDD 1.64% with the workload's 172 mW (r16) | r16n, r16 |
-| flat timing | met across the hierarchy | -26.1 ps setup at SS (in the r10 lane), -15.1 ps hold at FF (a scan path between columns 4 and 5), `scripts/flat_timing.sh` FAIL | r14 |
-| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks (r16n); top: drc (546 of 2,730 windows) and lvs pass, SIGNOFF FAIL on 11 checks (r14) | r16n, r14 |
+| flat timing | met across the hierarchy | setup +5.6 ps at SS (inside lane 5); hold -15.1 ps at FF (resolve input) and -6.5 ps at SS (a scan path into spine stage 5), `scripts/flat_timing.sh` FAIL | r16 with r16n |
+| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks (r16n); top: drc (546 windows) and lvs pass, 19 checks pass, SIGNOFF FAIL: slack, clocks and ir open, the rest only on pending rows since removed (r16) | r16n, r16 |
 
 The planned size was corrected in the specification (Size) to about
 716,000 cells (12 lanes of about 58,000 and 20,000 of the top's own), against
