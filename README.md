@@ -90,7 +90,7 @@ every packed block, RTL of both levels (frozen), testbenches passing on the
 RTL, mutants and coverage of both levels, constraints by mode, floorplan,
 power grid, scan stitching and clock tree scripts, both levels to GDS,
 hand-off views (`make lane-handoff top-handoff`), the sign-off summary
-(`make summary`, doc/signoff.rst), the project's own checks each seen to
+(`make summary LANE_RUN=r16n TOP_RUN=r16`, doc/signoff.rst), the project's own checks each seen to
 fail on a bad input, and CI with its checks side by side.
 
 Open, with their figures in signoff/pending and the runs record:
@@ -100,10 +100,14 @@ Open, with their figures in signoff/pending and the runs record:
 - the lane's port registers against the plan's 30 ps (clock report), fixed
   in the tree scripts for the lane's next tree,
 - the lane's and the top's router time (2 h 23 min and 2 h 0 min side by
-  side in r16), for which the lane's placement density is the next change,
+  side in r16); spreading the lane's cells did not shorten it (r17), and
+  the top's ECO routed for another 2 h 2 min (r16), which its locking of
+  untouched cells is meant to cut,
+- flat timing's hold (-15.1 ps at a resolve input, -6.5 ps on a scan path
+  into spine stage 5) and the top's scan shift on r16 (not run),
 - one clean `make -k -j2 signoff` from an empty build,
 - the lane's size, 2.2 times the plan (r01), which sets the total near
-  818,000 placed cells.
+  817,000 placed cells.
 
 ## Tools
 
