@@ -214,7 +214,8 @@ removing 60 buffers and swapping 197 thresholds; hold repair then found 650
 endpoints at -26.5 ps, added 512 buffers and stopped at -19.2 ps at the
 resolve inputs (RSZ-0064; r16 stopped at -21.0 ps on the old estimate):
 the resolve window is still too narrow for both checks on this tree. The step was left
-to finish for its figures only; r16c is not routed.
+to finish for its figures only (0 overflow, setup +0.3 ps in its final
+report); r16c is not routed.
 
 Lane r17: cells over the whole die
 ----------------------------------
