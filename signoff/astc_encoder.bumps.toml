@@ -544,508 +544,526 @@ sources.VDD = [
     ["M9", 857.252, 268.900],
 ]
 sources.VSS = [
-    ["M9", 29.052, 31.100],
-    ["M9", 29.052, 34.300],
-    ["M9", 29.052, 37.500],
-    ["M9", 29.052, 40.700],
-    ["M9", 29.052, 43.900],
-    ["M9", 29.052, 81.100],
-    ["M9", 29.052, 84.300],
-    ["M9", 29.052, 87.500],
-    ["M9", 29.052, 90.700],
-    ["M9", 29.052, 93.900],
-    ["M9", 29.052, 131.100],
-    ["M9", 29.052, 134.300],
-    ["M9", 29.052, 137.500],
-    ["M9", 29.052, 140.700],
-    ["M9", 29.052, 143.900],
-    ["M9", 29.052, 181.100],
-    ["M9", 29.052, 184.300],
-    ["M9", 29.052, 187.500],
-    ["M9", 29.052, 190.700],
-    ["M9", 29.052, 193.900],
-    ["M9", 29.052, 231.100],
-    ["M9", 29.052, 234.300],
-    ["M9", 29.052, 237.500],
-    ["M9", 29.052, 240.700],
-    ["M9", 29.052, 243.900],
-    ["M9", 29.052, 281.100],
-    ["M9", 29.052, 284.300],
-    ["M9", 29.052, 287.500],
-    ["M9", 79.052, 31.100],
-    ["M9", 79.052, 34.300],
-    ["M9", 79.052, 37.500],
-    ["M9", 79.052, 40.700],
-    ["M9", 79.052, 43.900],
-    ["M9", 79.052, 81.100],
-    ["M9", 79.052, 84.300],
-    ["M9", 79.052, 87.500],
-    ["M9", 79.052, 90.700],
-    ["M9", 79.052, 93.900],
-    ["M9", 79.052, 131.100],
-    ["M9", 79.052, 134.300],
-    ["M9", 79.052, 137.500],
-    ["M9", 79.052, 140.700],
-    ["M9", 79.052, 143.900],
-    ["M9", 79.052, 181.100],
-    ["M9", 79.052, 184.300],
-    ["M9", 79.052, 187.500],
-    ["M9", 79.052, 190.700],
-    ["M9", 79.052, 193.900],
-    ["M9", 79.052, 231.100],
-    ["M9", 79.052, 234.300],
-    ["M9", 79.052, 237.500],
-    ["M9", 79.052, 240.700],
-    ["M9", 79.052, 243.900],
-    ["M9", 79.052, 281.100],
-    ["M9", 79.052, 284.300],
-    ["M9", 79.052, 287.500],
-    ["M9", 129.052, 31.100],
-    ["M9", 129.052, 34.300],
-    ["M9", 129.052, 37.500],
-    ["M9", 129.052, 40.700],
-    ["M9", 129.052, 43.900],
-    ["M9", 129.052, 81.100],
-    ["M9", 129.052, 84.300],
-    ["M9", 129.052, 87.500],
-    ["M9", 129.052, 90.700],
-    ["M9", 129.052, 93.900],
-    ["M9", 129.052, 131.100],
-    ["M9", 129.052, 134.300],
-    ["M9", 129.052, 137.500],
-    ["M9", 129.052, 140.700],
-    ["M9", 129.052, 143.900],
-    ["M9", 129.052, 181.100],
-    ["M9", 129.052, 184.300],
-    ["M9", 129.052, 187.500],
-    ["M9", 129.052, 190.700],
-    ["M9", 129.052, 193.900],
-    ["M9", 129.052, 231.100],
-    ["M9", 129.052, 234.300],
-    ["M9", 129.052, 237.500],
-    ["M9", 129.052, 240.700],
-    ["M9", 129.052, 243.900],
-    ["M9", 129.052, 281.100],
-    ["M9", 129.052, 284.300],
-    ["M9", 129.052, 287.500],
-    ["M9", 179.052, 31.100],
-    ["M9", 179.052, 34.300],
-    ["M9", 179.052, 37.500],
-    ["M9", 179.052, 40.700],
-    ["M9", 179.052, 43.900],
-    ["M9", 179.052, 81.100],
-    ["M9", 179.052, 84.300],
-    ["M9", 179.052, 87.500],
-    ["M9", 179.052, 90.700],
-    ["M9", 179.052, 93.900],
-    ["M9", 179.052, 131.100],
-    ["M9", 179.052, 134.300],
-    ["M9", 179.052, 137.500],
-    ["M9", 179.052, 140.700],
-    ["M9", 179.052, 143.900],
-    ["M9", 179.052, 181.100],
-    ["M9", 179.052, 184.300],
-    ["M9", 179.052, 187.500],
-    ["M9", 179.052, 190.700],
-    ["M9", 179.052, 193.900],
-    ["M9", 179.052, 231.100],
-    ["M9", 179.052, 234.300],
-    ["M9", 179.052, 237.500],
-    ["M9", 179.052, 240.700],
-    ["M9", 179.052, 243.900],
-    ["M9", 179.052, 281.100],
-    ["M9", 179.052, 284.300],
-    ["M9", 179.052, 287.500],
-    ["M9", 229.052, 31.100],
-    ["M9", 229.052, 34.300],
-    ["M9", 229.052, 37.500],
-    ["M9", 229.052, 40.700],
-    ["M9", 229.052, 43.900],
-    ["M9", 229.052, 81.100],
-    ["M9", 229.052, 84.300],
-    ["M9", 229.052, 87.500],
-    ["M9", 229.052, 90.700],
-    ["M9", 229.052, 93.900],
-    ["M9", 229.052, 131.100],
-    ["M9", 229.052, 134.300],
-    ["M9", 229.052, 137.500],
-    ["M9", 229.052, 140.700],
-    ["M9", 229.052, 143.900],
-    ["M9", 229.052, 181.100],
-    ["M9", 229.052, 184.300],
-    ["M9", 229.052, 187.500],
-    ["M9", 229.052, 190.700],
-    ["M9", 229.052, 193.900],
-    ["M9", 229.052, 231.100],
-    ["M9", 229.052, 234.300],
-    ["M9", 229.052, 237.500],
-    ["M9", 229.052, 240.700],
-    ["M9", 229.052, 243.900],
-    ["M9", 229.052, 281.100],
-    ["M9", 229.052, 284.300],
-    ["M9", 229.052, 287.500],
-    ["M9", 279.052, 31.100],
-    ["M9", 279.052, 34.300],
-    ["M9", 279.052, 37.500],
-    ["M9", 279.052, 40.700],
-    ["M9", 279.052, 43.900],
-    ["M9", 279.052, 81.100],
-    ["M9", 279.052, 84.300],
-    ["M9", 279.052, 87.500],
-    ["M9", 279.052, 90.700],
-    ["M9", 279.052, 93.900],
-    ["M9", 279.052, 131.100],
-    ["M9", 279.052, 134.300],
-    ["M9", 279.052, 137.500],
-    ["M9", 279.052, 140.700],
-    ["M9", 279.052, 143.900],
-    ["M9", 279.052, 181.100],
-    ["M9", 279.052, 184.300],
-    ["M9", 279.052, 187.500],
-    ["M9", 279.052, 190.700],
-    ["M9", 279.052, 193.900],
-    ["M9", 279.052, 231.100],
-    ["M9", 279.052, 234.300],
-    ["M9", 279.052, 237.500],
-    ["M9", 279.052, 240.700],
-    ["M9", 279.052, 243.900],
-    ["M9", 279.052, 281.100],
-    ["M9", 279.052, 284.300],
-    ["M9", 279.052, 287.500],
-    ["M9", 329.052, 31.100],
-    ["M9", 329.052, 34.300],
-    ["M9", 329.052, 37.500],
-    ["M9", 329.052, 40.700],
-    ["M9", 329.052, 43.900],
-    ["M9", 329.052, 81.100],
-    ["M9", 329.052, 84.300],
-    ["M9", 329.052, 87.500],
-    ["M9", 329.052, 90.700],
-    ["M9", 329.052, 93.900],
-    ["M9", 329.052, 131.100],
-    ["M9", 329.052, 134.300],
-    ["M9", 329.052, 137.500],
-    ["M9", 329.052, 140.700],
-    ["M9", 329.052, 143.900],
-    ["M9", 329.052, 181.100],
-    ["M9", 329.052, 184.300],
-    ["M9", 329.052, 187.500],
-    ["M9", 329.052, 190.700],
-    ["M9", 329.052, 193.900],
-    ["M9", 329.052, 231.100],
-    ["M9", 329.052, 234.300],
-    ["M9", 329.052, 237.500],
-    ["M9", 329.052, 240.700],
-    ["M9", 329.052, 243.900],
-    ["M9", 329.052, 281.100],
-    ["M9", 329.052, 284.300],
-    ["M9", 329.052, 287.500],
-    ["M9", 379.052, 31.100],
-    ["M9", 379.052, 34.300],
-    ["M9", 379.052, 37.500],
-    ["M9", 379.052, 40.700],
-    ["M9", 379.052, 43.900],
-    ["M9", 379.052, 81.100],
-    ["M9", 379.052, 84.300],
-    ["M9", 379.052, 87.500],
-    ["M9", 379.052, 90.700],
-    ["M9", 379.052, 93.900],
-    ["M9", 379.052, 131.100],
-    ["M9", 379.052, 134.300],
-    ["M9", 379.052, 137.500],
-    ["M9", 379.052, 140.700],
-    ["M9", 379.052, 143.900],
-    ["M9", 379.052, 181.100],
-    ["M9", 379.052, 184.300],
-    ["M9", 379.052, 187.500],
-    ["M9", 379.052, 190.700],
-    ["M9", 379.052, 193.900],
-    ["M9", 379.052, 231.100],
-    ["M9", 379.052, 234.300],
-    ["M9", 379.052, 237.500],
-    ["M9", 379.052, 240.700],
-    ["M9", 379.052, 243.900],
-    ["M9", 379.052, 281.100],
-    ["M9", 379.052, 284.300],
-    ["M9", 379.052, 287.500],
-    ["M9", 429.052, 31.100],
-    ["M9", 429.052, 34.300],
-    ["M9", 429.052, 37.500],
-    ["M9", 429.052, 40.700],
-    ["M9", 429.052, 43.900],
-    ["M9", 429.052, 81.100],
-    ["M9", 429.052, 84.300],
-    ["M9", 429.052, 87.500],
-    ["M9", 429.052, 90.700],
-    ["M9", 429.052, 93.900],
-    ["M9", 429.052, 131.100],
-    ["M9", 429.052, 134.300],
-    ["M9", 429.052, 137.500],
-    ["M9", 429.052, 140.700],
-    ["M9", 429.052, 143.900],
-    ["M9", 429.052, 181.100],
-    ["M9", 429.052, 184.300],
-    ["M9", 429.052, 187.500],
-    ["M9", 429.052, 190.700],
-    ["M9", 429.052, 193.900],
-    ["M9", 429.052, 231.100],
-    ["M9", 429.052, 234.300],
-    ["M9", 429.052, 237.500],
-    ["M9", 429.052, 240.700],
-    ["M9", 429.052, 243.900],
-    ["M9", 429.052, 281.100],
-    ["M9", 429.052, 284.300],
-    ["M9", 429.052, 287.500],
-    ["M9", 479.052, 31.100],
-    ["M9", 479.052, 34.300],
-    ["M9", 479.052, 37.500],
-    ["M9", 479.052, 40.700],
-    ["M9", 479.052, 43.900],
-    ["M9", 479.052, 81.100],
-    ["M9", 479.052, 84.300],
-    ["M9", 479.052, 87.500],
-    ["M9", 479.052, 90.700],
-    ["M9", 479.052, 93.900],
-    ["M9", 479.052, 131.100],
-    ["M9", 479.052, 134.300],
-    ["M9", 479.052, 137.500],
-    ["M9", 479.052, 140.700],
-    ["M9", 479.052, 143.900],
-    ["M9", 479.052, 181.100],
-    ["M9", 479.052, 184.300],
-    ["M9", 479.052, 187.500],
-    ["M9", 479.052, 190.700],
-    ["M9", 479.052, 193.900],
-    ["M9", 479.052, 231.100],
-    ["M9", 479.052, 234.300],
-    ["M9", 479.052, 237.500],
-    ["M9", 479.052, 240.700],
-    ["M9", 479.052, 243.900],
-    ["M9", 479.052, 281.100],
-    ["M9", 479.052, 284.300],
-    ["M9", 479.052, 287.500],
-    ["M9", 529.052, 31.100],
-    ["M9", 529.052, 34.300],
-    ["M9", 529.052, 37.500],
-    ["M9", 529.052, 40.700],
-    ["M9", 529.052, 43.900],
-    ["M9", 529.052, 81.100],
-    ["M9", 529.052, 84.300],
-    ["M9", 529.052, 87.500],
-    ["M9", 529.052, 90.700],
-    ["M9", 529.052, 93.900],
-    ["M9", 529.052, 131.100],
-    ["M9", 529.052, 134.300],
-    ["M9", 529.052, 137.500],
-    ["M9", 529.052, 140.700],
-    ["M9", 529.052, 143.900],
-    ["M9", 529.052, 181.100],
-    ["M9", 529.052, 184.300],
-    ["M9", 529.052, 187.500],
-    ["M9", 529.052, 190.700],
-    ["M9", 529.052, 193.900],
-    ["M9", 529.052, 231.100],
-    ["M9", 529.052, 234.300],
-    ["M9", 529.052, 237.500],
-    ["M9", 529.052, 240.700],
-    ["M9", 529.052, 243.900],
-    ["M9", 529.052, 281.100],
-    ["M9", 529.052, 284.300],
-    ["M9", 529.052, 287.500],
-    ["M9", 579.052, 31.100],
-    ["M9", 579.052, 34.300],
-    ["M9", 579.052, 37.500],
-    ["M9", 579.052, 40.700],
-    ["M9", 579.052, 43.900],
-    ["M9", 579.052, 81.100],
-    ["M9", 579.052, 84.300],
-    ["M9", 579.052, 87.500],
-    ["M9", 579.052, 90.700],
-    ["M9", 579.052, 93.900],
-    ["M9", 579.052, 131.100],
-    ["M9", 579.052, 134.300],
-    ["M9", 579.052, 137.500],
-    ["M9", 579.052, 140.700],
-    ["M9", 579.052, 143.900],
-    ["M9", 579.052, 181.100],
-    ["M9", 579.052, 184.300],
-    ["M9", 579.052, 187.500],
-    ["M9", 579.052, 190.700],
-    ["M9", 579.052, 193.900],
-    ["M9", 579.052, 231.100],
-    ["M9", 579.052, 234.300],
-    ["M9", 579.052, 237.500],
-    ["M9", 579.052, 240.700],
-    ["M9", 579.052, 243.900],
-    ["M9", 579.052, 281.100],
-    ["M9", 579.052, 284.300],
-    ["M9", 579.052, 287.500],
-    ["M9", 629.052, 31.100],
-    ["M9", 629.052, 34.300],
-    ["M9", 629.052, 37.500],
-    ["M9", 629.052, 40.700],
-    ["M9", 629.052, 43.900],
-    ["M9", 629.052, 81.100],
-    ["M9", 629.052, 84.300],
-    ["M9", 629.052, 87.500],
-    ["M9", 629.052, 90.700],
-    ["M9", 629.052, 93.900],
-    ["M9", 629.052, 131.100],
-    ["M9", 629.052, 134.300],
-    ["M9", 629.052, 137.500],
-    ["M9", 629.052, 140.700],
-    ["M9", 629.052, 143.900],
-    ["M9", 629.052, 181.100],
-    ["M9", 629.052, 184.300],
-    ["M9", 629.052, 187.500],
-    ["M9", 629.052, 190.700],
-    ["M9", 629.052, 193.900],
-    ["M9", 629.052, 231.100],
-    ["M9", 629.052, 234.300],
-    ["M9", 629.052, 237.500],
-    ["M9", 629.052, 240.700],
-    ["M9", 629.052, 243.900],
-    ["M9", 629.052, 281.100],
-    ["M9", 629.052, 284.300],
-    ["M9", 629.052, 287.500],
-    ["M9", 679.052, 31.100],
-    ["M9", 679.052, 34.300],
-    ["M9", 679.052, 37.500],
-    ["M9", 679.052, 40.700],
-    ["M9", 679.052, 43.900],
-    ["M9", 679.052, 81.100],
-    ["M9", 679.052, 84.300],
-    ["M9", 679.052, 87.500],
-    ["M9", 679.052, 90.700],
-    ["M9", 679.052, 93.900],
-    ["M9", 679.052, 131.100],
-    ["M9", 679.052, 134.300],
-    ["M9", 679.052, 137.500],
-    ["M9", 679.052, 140.700],
-    ["M9", 679.052, 143.900],
-    ["M9", 679.052, 181.100],
-    ["M9", 679.052, 184.300],
-    ["M9", 679.052, 187.500],
-    ["M9", 679.052, 190.700],
-    ["M9", 679.052, 193.900],
-    ["M9", 679.052, 231.100],
-    ["M9", 679.052, 234.300],
-    ["M9", 679.052, 237.500],
-    ["M9", 679.052, 240.700],
-    ["M9", 679.052, 243.900],
-    ["M9", 679.052, 281.100],
-    ["M9", 679.052, 284.300],
-    ["M9", 679.052, 287.500],
-    ["M9", 729.052, 31.100],
-    ["M9", 729.052, 34.300],
-    ["M9", 729.052, 37.500],
-    ["M9", 729.052, 40.700],
-    ["M9", 729.052, 43.900],
-    ["M9", 729.052, 81.100],
-    ["M9", 729.052, 84.300],
-    ["M9", 729.052, 87.500],
-    ["M9", 729.052, 90.700],
-    ["M9", 729.052, 93.900],
-    ["M9", 729.052, 131.100],
-    ["M9", 729.052, 134.300],
-    ["M9", 729.052, 137.500],
-    ["M9", 729.052, 140.700],
-    ["M9", 729.052, 143.900],
-    ["M9", 729.052, 181.100],
-    ["M9", 729.052, 184.300],
-    ["M9", 729.052, 187.500],
-    ["M9", 729.052, 190.700],
-    ["M9", 729.052, 193.900],
-    ["M9", 729.052, 231.100],
-    ["M9", 729.052, 234.300],
-    ["M9", 729.052, 237.500],
-    ["M9", 729.052, 240.700],
-    ["M9", 729.052, 243.900],
-    ["M9", 729.052, 281.100],
-    ["M9", 729.052, 284.300],
-    ["M9", 729.052, 287.500],
-    ["M9", 779.052, 31.100],
-    ["M9", 779.052, 34.300],
-    ["M9", 779.052, 37.500],
-    ["M9", 779.052, 40.700],
-    ["M9", 779.052, 43.900],
-    ["M9", 779.052, 81.100],
-    ["M9", 779.052, 84.300],
-    ["M9", 779.052, 87.500],
-    ["M9", 779.052, 90.700],
-    ["M9", 779.052, 93.900],
-    ["M9", 779.052, 131.100],
-    ["M9", 779.052, 134.300],
-    ["M9", 779.052, 137.500],
-    ["M9", 779.052, 140.700],
-    ["M9", 779.052, 143.900],
-    ["M9", 779.052, 181.100],
-    ["M9", 779.052, 184.300],
-    ["M9", 779.052, 187.500],
-    ["M9", 779.052, 190.700],
-    ["M9", 779.052, 193.900],
-    ["M9", 779.052, 231.100],
-    ["M9", 779.052, 234.300],
-    ["M9", 779.052, 237.500],
-    ["M9", 779.052, 240.700],
-    ["M9", 779.052, 243.900],
-    ["M9", 779.052, 281.100],
-    ["M9", 779.052, 284.300],
-    ["M9", 779.052, 287.500],
-    ["M9", 829.052, 31.100],
-    ["M9", 829.052, 34.300],
-    ["M9", 829.052, 37.500],
-    ["M9", 829.052, 40.700],
-    ["M9", 829.052, 43.900],
-    ["M9", 829.052, 81.100],
-    ["M9", 829.052, 84.300],
-    ["M9", 829.052, 87.500],
-    ["M9", 829.052, 90.700],
-    ["M9", 829.052, 93.900],
-    ["M9", 829.052, 131.100],
-    ["M9", 829.052, 134.300],
-    ["M9", 829.052, 137.500],
-    ["M9", 829.052, 140.700],
-    ["M9", 829.052, 143.900],
-    ["M9", 829.052, 181.100],
-    ["M9", 829.052, 184.300],
-    ["M9", 829.052, 187.500],
-    ["M9", 829.052, 190.700],
-    ["M9", 829.052, 193.900],
-    ["M9", 829.052, 231.100],
-    ["M9", 829.052, 234.300],
-    ["M9", 829.052, 237.500],
-    ["M9", 829.052, 240.700],
-    ["M9", 829.052, 243.900],
-    ["M9", 829.052, 281.100],
-    ["M9", 829.052, 284.300],
-    ["M9", 829.052, 287.500],
-    ["M9", 879.052, 31.100],
-    ["M9", 879.052, 34.300],
-    ["M9", 879.052, 37.500],
-    ["M9", 879.052, 40.700],
-    ["M9", 879.052, 43.900],
-    ["M9", 879.052, 81.100],
-    ["M9", 879.052, 84.300],
-    ["M9", 879.052, 87.500],
-    ["M9", 879.052, 90.700],
-    ["M9", 879.052, 93.900],
-    ["M9", 879.052, 131.100],
-    ["M9", 879.052, 134.300],
-    ["M9", 879.052, 137.500],
-    ["M9", 879.052, 140.700],
-    ["M9", 879.052, 143.900],
-    ["M9", 879.052, 181.100],
-    ["M9", 879.052, 184.300],
-    ["M9", 879.052, 187.500],
-    ["M9", 879.052, 190.700],
-    ["M9", 879.052, 193.900],
-    ["M9", 879.052, 231.100],
-    ["M9", 879.052, 234.300],
-    ["M9", 879.052, 237.500],
-    ["M9", 879.052, 240.700],
-    ["M9", 879.052, 243.900],
-    ["M9", 879.052, 281.100],
-    ["M9", 879.052, 284.300],
-    ["M9", 879.052, 287.500],
+    ["M9", 29.052, 28.760],
+    ["M9", 29.052, 31.960],
+    ["M9", 29.052, 35.160],
+    ["M9", 29.052, 38.360],
+    ["M9", 29.052, 41.560],
+    ["M9", 29.052, 78.760],
+    ["M9", 29.052, 81.960],
+    ["M9", 29.052, 85.160],
+    ["M9", 29.052, 88.360],
+    ["M9", 29.052, 91.560],
+    ["M9", 29.052, 128.760],
+    ["M9", 29.052, 131.960],
+    ["M9", 29.052, 135.160],
+    ["M9", 29.052, 138.360],
+    ["M9", 29.052, 141.560],
+    ["M9", 29.052, 178.760],
+    ["M9", 29.052, 181.960],
+    ["M9", 29.052, 185.160],
+    ["M9", 29.052, 188.360],
+    ["M9", 29.052, 191.560],
+    ["M9", 29.052, 228.760],
+    ["M9", 29.052, 231.960],
+    ["M9", 29.052, 235.160],
+    ["M9", 29.052, 238.360],
+    ["M9", 29.052, 241.560],
+    ["M9", 29.052, 278.760],
+    ["M9", 29.052, 281.960],
+    ["M9", 29.052, 285.160],
+    ["M9", 29.052, 288.360],
+    ["M9", 79.052, 28.760],
+    ["M9", 79.052, 31.960],
+    ["M9", 79.052, 35.160],
+    ["M9", 79.052, 38.360],
+    ["M9", 79.052, 41.560],
+    ["M9", 79.052, 78.760],
+    ["M9", 79.052, 81.960],
+    ["M9", 79.052, 85.160],
+    ["M9", 79.052, 88.360],
+    ["M9", 79.052, 91.560],
+    ["M9", 79.052, 128.760],
+    ["M9", 79.052, 131.960],
+    ["M9", 79.052, 135.160],
+    ["M9", 79.052, 138.360],
+    ["M9", 79.052, 141.560],
+    ["M9", 79.052, 178.760],
+    ["M9", 79.052, 181.960],
+    ["M9", 79.052, 185.160],
+    ["M9", 79.052, 188.360],
+    ["M9", 79.052, 191.560],
+    ["M9", 79.052, 228.760],
+    ["M9", 79.052, 231.960],
+    ["M9", 79.052, 235.160],
+    ["M9", 79.052, 238.360],
+    ["M9", 79.052, 241.560],
+    ["M9", 79.052, 278.760],
+    ["M9", 79.052, 281.960],
+    ["M9", 79.052, 285.160],
+    ["M9", 79.052, 288.360],
+    ["M9", 129.052, 28.760],
+    ["M9", 129.052, 31.960],
+    ["M9", 129.052, 35.160],
+    ["M9", 129.052, 38.360],
+    ["M9", 129.052, 41.560],
+    ["M9", 129.052, 78.760],
+    ["M9", 129.052, 81.960],
+    ["M9", 129.052, 85.160],
+    ["M9", 129.052, 88.360],
+    ["M9", 129.052, 91.560],
+    ["M9", 129.052, 128.760],
+    ["M9", 129.052, 131.960],
+    ["M9", 129.052, 135.160],
+    ["M9", 129.052, 138.360],
+    ["M9", 129.052, 141.560],
+    ["M9", 129.052, 178.760],
+    ["M9", 129.052, 181.960],
+    ["M9", 129.052, 185.160],
+    ["M9", 129.052, 188.360],
+    ["M9", 129.052, 191.560],
+    ["M9", 129.052, 228.760],
+    ["M9", 129.052, 231.960],
+    ["M9", 129.052, 235.160],
+    ["M9", 129.052, 238.360],
+    ["M9", 129.052, 241.560],
+    ["M9", 129.052, 278.760],
+    ["M9", 129.052, 281.960],
+    ["M9", 129.052, 285.160],
+    ["M9", 129.052, 288.360],
+    ["M9", 179.052, 28.760],
+    ["M9", 179.052, 31.960],
+    ["M9", 179.052, 35.160],
+    ["M9", 179.052, 38.360],
+    ["M9", 179.052, 41.560],
+    ["M9", 179.052, 78.760],
+    ["M9", 179.052, 81.960],
+    ["M9", 179.052, 85.160],
+    ["M9", 179.052, 88.360],
+    ["M9", 179.052, 91.560],
+    ["M9", 179.052, 128.760],
+    ["M9", 179.052, 131.960],
+    ["M9", 179.052, 135.160],
+    ["M9", 179.052, 138.360],
+    ["M9", 179.052, 141.560],
+    ["M9", 179.052, 178.760],
+    ["M9", 179.052, 181.960],
+    ["M9", 179.052, 185.160],
+    ["M9", 179.052, 188.360],
+    ["M9", 179.052, 191.560],
+    ["M9", 179.052, 228.760],
+    ["M9", 179.052, 231.960],
+    ["M9", 179.052, 235.160],
+    ["M9", 179.052, 238.360],
+    ["M9", 179.052, 241.560],
+    ["M9", 179.052, 278.760],
+    ["M9", 179.052, 281.960],
+    ["M9", 179.052, 285.160],
+    ["M9", 179.052, 288.360],
+    ["M9", 229.052, 28.760],
+    ["M9", 229.052, 31.960],
+    ["M9", 229.052, 35.160],
+    ["M9", 229.052, 38.360],
+    ["M9", 229.052, 41.560],
+    ["M9", 229.052, 78.760],
+    ["M9", 229.052, 81.960],
+    ["M9", 229.052, 85.160],
+    ["M9", 229.052, 88.360],
+    ["M9", 229.052, 91.560],
+    ["M9", 229.052, 128.760],
+    ["M9", 229.052, 131.960],
+    ["M9", 229.052, 135.160],
+    ["M9", 229.052, 138.360],
+    ["M9", 229.052, 141.560],
+    ["M9", 229.052, 178.760],
+    ["M9", 229.052, 181.960],
+    ["M9", 229.052, 185.160],
+    ["M9", 229.052, 188.360],
+    ["M9", 229.052, 191.560],
+    ["M9", 229.052, 228.760],
+    ["M9", 229.052, 231.960],
+    ["M9", 229.052, 235.160],
+    ["M9", 229.052, 238.360],
+    ["M9", 229.052, 241.560],
+    ["M9", 229.052, 278.760],
+    ["M9", 229.052, 281.960],
+    ["M9", 229.052, 285.160],
+    ["M9", 229.052, 288.360],
+    ["M9", 279.052, 28.760],
+    ["M9", 279.052, 31.960],
+    ["M9", 279.052, 35.160],
+    ["M9", 279.052, 38.360],
+    ["M9", 279.052, 41.560],
+    ["M9", 279.052, 78.760],
+    ["M9", 279.052, 81.960],
+    ["M9", 279.052, 85.160],
+    ["M9", 279.052, 88.360],
+    ["M9", 279.052, 91.560],
+    ["M9", 279.052, 128.760],
+    ["M9", 279.052, 131.960],
+    ["M9", 279.052, 135.160],
+    ["M9", 279.052, 138.360],
+    ["M9", 279.052, 141.560],
+    ["M9", 279.052, 178.760],
+    ["M9", 279.052, 181.960],
+    ["M9", 279.052, 185.160],
+    ["M9", 279.052, 188.360],
+    ["M9", 279.052, 191.560],
+    ["M9", 279.052, 228.760],
+    ["M9", 279.052, 231.960],
+    ["M9", 279.052, 235.160],
+    ["M9", 279.052, 238.360],
+    ["M9", 279.052, 241.560],
+    ["M9", 279.052, 278.760],
+    ["M9", 279.052, 281.960],
+    ["M9", 279.052, 285.160],
+    ["M9", 279.052, 288.360],
+    ["M9", 329.052, 28.760],
+    ["M9", 329.052, 31.960],
+    ["M9", 329.052, 35.160],
+    ["M9", 329.052, 38.360],
+    ["M9", 329.052, 41.560],
+    ["M9", 329.052, 78.760],
+    ["M9", 329.052, 81.960],
+    ["M9", 329.052, 85.160],
+    ["M9", 329.052, 88.360],
+    ["M9", 329.052, 91.560],
+    ["M9", 329.052, 128.760],
+    ["M9", 329.052, 131.960],
+    ["M9", 329.052, 135.160],
+    ["M9", 329.052, 138.360],
+    ["M9", 329.052, 141.560],
+    ["M9", 329.052, 178.760],
+    ["M9", 329.052, 181.960],
+    ["M9", 329.052, 185.160],
+    ["M9", 329.052, 188.360],
+    ["M9", 329.052, 191.560],
+    ["M9", 329.052, 228.760],
+    ["M9", 329.052, 231.960],
+    ["M9", 329.052, 235.160],
+    ["M9", 329.052, 238.360],
+    ["M9", 329.052, 241.560],
+    ["M9", 329.052, 278.760],
+    ["M9", 329.052, 281.960],
+    ["M9", 329.052, 285.160],
+    ["M9", 329.052, 288.360],
+    ["M9", 379.052, 28.760],
+    ["M9", 379.052, 31.960],
+    ["M9", 379.052, 35.160],
+    ["M9", 379.052, 38.360],
+    ["M9", 379.052, 41.560],
+    ["M9", 379.052, 78.760],
+    ["M9", 379.052, 81.960],
+    ["M9", 379.052, 85.160],
+    ["M9", 379.052, 88.360],
+    ["M9", 379.052, 91.560],
+    ["M9", 379.052, 128.760],
+    ["M9", 379.052, 131.960],
+    ["M9", 379.052, 135.160],
+    ["M9", 379.052, 138.360],
+    ["M9", 379.052, 141.560],
+    ["M9", 379.052, 178.760],
+    ["M9", 379.052, 181.960],
+    ["M9", 379.052, 185.160],
+    ["M9", 379.052, 188.360],
+    ["M9", 379.052, 191.560],
+    ["M9", 379.052, 228.760],
+    ["M9", 379.052, 231.960],
+    ["M9", 379.052, 235.160],
+    ["M9", 379.052, 238.360],
+    ["M9", 379.052, 241.560],
+    ["M9", 379.052, 278.760],
+    ["M9", 379.052, 281.960],
+    ["M9", 379.052, 285.160],
+    ["M9", 379.052, 288.360],
+    ["M9", 429.052, 28.760],
+    ["M9", 429.052, 31.960],
+    ["M9", 429.052, 35.160],
+    ["M9", 429.052, 38.360],
+    ["M9", 429.052, 41.560],
+    ["M9", 429.052, 78.760],
+    ["M9", 429.052, 81.960],
+    ["M9", 429.052, 85.160],
+    ["M9", 429.052, 88.360],
+    ["M9", 429.052, 91.560],
+    ["M9", 429.052, 128.760],
+    ["M9", 429.052, 131.960],
+    ["M9", 429.052, 135.160],
+    ["M9", 429.052, 138.360],
+    ["M9", 429.052, 141.560],
+    ["M9", 429.052, 178.760],
+    ["M9", 429.052, 181.960],
+    ["M9", 429.052, 185.160],
+    ["M9", 429.052, 188.360],
+    ["M9", 429.052, 191.560],
+    ["M9", 429.052, 228.760],
+    ["M9", 429.052, 231.960],
+    ["M9", 429.052, 235.160],
+    ["M9", 429.052, 238.360],
+    ["M9", 429.052, 241.560],
+    ["M9", 429.052, 278.760],
+    ["M9", 429.052, 281.960],
+    ["M9", 429.052, 285.160],
+    ["M9", 429.052, 288.360],
+    ["M9", 479.052, 28.760],
+    ["M9", 479.052, 31.960],
+    ["M9", 479.052, 35.160],
+    ["M9", 479.052, 38.360],
+    ["M9", 479.052, 41.560],
+    ["M9", 479.052, 78.760],
+    ["M9", 479.052, 81.960],
+    ["M9", 479.052, 85.160],
+    ["M9", 479.052, 88.360],
+    ["M9", 479.052, 91.560],
+    ["M9", 479.052, 128.760],
+    ["M9", 479.052, 131.960],
+    ["M9", 479.052, 135.160],
+    ["M9", 479.052, 138.360],
+    ["M9", 479.052, 141.560],
+    ["M9", 479.052, 178.760],
+    ["M9", 479.052, 181.960],
+    ["M9", 479.052, 185.160],
+    ["M9", 479.052, 188.360],
+    ["M9", 479.052, 191.560],
+    ["M9", 479.052, 228.760],
+    ["M9", 479.052, 231.960],
+    ["M9", 479.052, 235.160],
+    ["M9", 479.052, 238.360],
+    ["M9", 479.052, 241.560],
+    ["M9", 479.052, 278.760],
+    ["M9", 479.052, 281.960],
+    ["M9", 479.052, 285.160],
+    ["M9", 479.052, 288.360],
+    ["M9", 529.052, 28.760],
+    ["M9", 529.052, 31.960],
+    ["M9", 529.052, 35.160],
+    ["M9", 529.052, 38.360],
+    ["M9", 529.052, 41.560],
+    ["M9", 529.052, 78.760],
+    ["M9", 529.052, 81.960],
+    ["M9", 529.052, 85.160],
+    ["M9", 529.052, 88.360],
+    ["M9", 529.052, 91.560],
+    ["M9", 529.052, 128.760],
+    ["M9", 529.052, 131.960],
+    ["M9", 529.052, 135.160],
+    ["M9", 529.052, 138.360],
+    ["M9", 529.052, 141.560],
+    ["M9", 529.052, 178.760],
+    ["M9", 529.052, 181.960],
+    ["M9", 529.052, 185.160],
+    ["M9", 529.052, 188.360],
+    ["M9", 529.052, 191.560],
+    ["M9", 529.052, 228.760],
+    ["M9", 529.052, 231.960],
+    ["M9", 529.052, 235.160],
+    ["M9", 529.052, 238.360],
+    ["M9", 529.052, 241.560],
+    ["M9", 529.052, 278.760],
+    ["M9", 529.052, 281.960],
+    ["M9", 529.052, 285.160],
+    ["M9", 529.052, 288.360],
+    ["M9", 579.052, 28.760],
+    ["M9", 579.052, 31.960],
+    ["M9", 579.052, 35.160],
+    ["M9", 579.052, 38.360],
+    ["M9", 579.052, 41.560],
+    ["M9", 579.052, 78.760],
+    ["M9", 579.052, 81.960],
+    ["M9", 579.052, 85.160],
+    ["M9", 579.052, 88.360],
+    ["M9", 579.052, 91.560],
+    ["M9", 579.052, 128.760],
+    ["M9", 579.052, 131.960],
+    ["M9", 579.052, 135.160],
+    ["M9", 579.052, 138.360],
+    ["M9", 579.052, 141.560],
+    ["M9", 579.052, 178.760],
+    ["M9", 579.052, 181.960],
+    ["M9", 579.052, 185.160],
+    ["M9", 579.052, 188.360],
+    ["M9", 579.052, 191.560],
+    ["M9", 579.052, 228.760],
+    ["M9", 579.052, 231.960],
+    ["M9", 579.052, 235.160],
+    ["M9", 579.052, 238.360],
+    ["M9", 579.052, 241.560],
+    ["M9", 579.052, 278.760],
+    ["M9", 579.052, 281.960],
+    ["M9", 579.052, 285.160],
+    ["M9", 579.052, 288.360],
+    ["M9", 629.052, 28.760],
+    ["M9", 629.052, 31.960],
+    ["M9", 629.052, 35.160],
+    ["M9", 629.052, 38.360],
+    ["M9", 629.052, 41.560],
+    ["M9", 629.052, 78.760],
+    ["M9", 629.052, 81.960],
+    ["M9", 629.052, 85.160],
+    ["M9", 629.052, 88.360],
+    ["M9", 629.052, 91.560],
+    ["M9", 629.052, 128.760],
+    ["M9", 629.052, 131.960],
+    ["M9", 629.052, 135.160],
+    ["M9", 629.052, 138.360],
+    ["M9", 629.052, 141.560],
+    ["M9", 629.052, 178.760],
+    ["M9", 629.052, 181.960],
+    ["M9", 629.052, 185.160],
+    ["M9", 629.052, 188.360],
+    ["M9", 629.052, 191.560],
+    ["M9", 629.052, 228.760],
+    ["M9", 629.052, 231.960],
+    ["M9", 629.052, 235.160],
+    ["M9", 629.052, 238.360],
+    ["M9", 629.052, 241.560],
+    ["M9", 629.052, 278.760],
+    ["M9", 629.052, 281.960],
+    ["M9", 629.052, 285.160],
+    ["M9", 629.052, 288.360],
+    ["M9", 679.052, 28.760],
+    ["M9", 679.052, 31.960],
+    ["M9", 679.052, 35.160],
+    ["M9", 679.052, 38.360],
+    ["M9", 679.052, 41.560],
+    ["M9", 679.052, 78.760],
+    ["M9", 679.052, 81.960],
+    ["M9", 679.052, 85.160],
+    ["M9", 679.052, 88.360],
+    ["M9", 679.052, 91.560],
+    ["M9", 679.052, 128.760],
+    ["M9", 679.052, 131.960],
+    ["M9", 679.052, 135.160],
+    ["M9", 679.052, 138.360],
+    ["M9", 679.052, 141.560],
+    ["M9", 679.052, 178.760],
+    ["M9", 679.052, 181.960],
+    ["M9", 679.052, 185.160],
+    ["M9", 679.052, 188.360],
+    ["M9", 679.052, 191.560],
+    ["M9", 679.052, 228.760],
+    ["M9", 679.052, 231.960],
+    ["M9", 679.052, 235.160],
+    ["M9", 679.052, 238.360],
+    ["M9", 679.052, 241.560],
+    ["M9", 679.052, 278.760],
+    ["M9", 679.052, 281.960],
+    ["M9", 679.052, 285.160],
+    ["M9", 679.052, 288.360],
+    ["M9", 729.052, 28.760],
+    ["M9", 729.052, 31.960],
+    ["M9", 729.052, 35.160],
+    ["M9", 729.052, 38.360],
+    ["M9", 729.052, 41.560],
+    ["M9", 729.052, 78.760],
+    ["M9", 729.052, 81.960],
+    ["M9", 729.052, 85.160],
+    ["M9", 729.052, 88.360],
+    ["M9", 729.052, 91.560],
+    ["M9", 729.052, 128.760],
+    ["M9", 729.052, 131.960],
+    ["M9", 729.052, 135.160],
+    ["M9", 729.052, 138.360],
+    ["M9", 729.052, 141.560],
+    ["M9", 729.052, 178.760],
+    ["M9", 729.052, 181.960],
+    ["M9", 729.052, 185.160],
+    ["M9", 729.052, 188.360],
+    ["M9", 729.052, 191.560],
+    ["M9", 729.052, 228.760],
+    ["M9", 729.052, 231.960],
+    ["M9", 729.052, 235.160],
+    ["M9", 729.052, 238.360],
+    ["M9", 729.052, 241.560],
+    ["M9", 729.052, 278.760],
+    ["M9", 729.052, 281.960],
+    ["M9", 729.052, 285.160],
+    ["M9", 729.052, 288.360],
+    ["M9", 779.052, 28.760],
+    ["M9", 779.052, 31.960],
+    ["M9", 779.052, 35.160],
+    ["M9", 779.052, 38.360],
+    ["M9", 779.052, 41.560],
+    ["M9", 779.052, 78.760],
+    ["M9", 779.052, 81.960],
+    ["M9", 779.052, 85.160],
+    ["M9", 779.052, 88.360],
+    ["M9", 779.052, 91.560],
+    ["M9", 779.052, 128.760],
+    ["M9", 779.052, 131.960],
+    ["M9", 779.052, 135.160],
+    ["M9", 779.052, 138.360],
+    ["M9", 779.052, 141.560],
+    ["M9", 779.052, 178.760],
+    ["M9", 779.052, 181.960],
+    ["M9", 779.052, 185.160],
+    ["M9", 779.052, 188.360],
+    ["M9", 779.052, 191.560],
+    ["M9", 779.052, 228.760],
+    ["M9", 779.052, 231.960],
+    ["M9", 779.052, 235.160],
+    ["M9", 779.052, 238.360],
+    ["M9", 779.052, 241.560],
+    ["M9", 779.052, 278.760],
+    ["M9", 779.052, 281.960],
+    ["M9", 779.052, 285.160],
+    ["M9", 779.052, 288.360],
+    ["M9", 829.052, 28.760],
+    ["M9", 829.052, 31.960],
+    ["M9", 829.052, 35.160],
+    ["M9", 829.052, 38.360],
+    ["M9", 829.052, 41.560],
+    ["M9", 829.052, 78.760],
+    ["M9", 829.052, 81.960],
+    ["M9", 829.052, 85.160],
+    ["M9", 829.052, 88.360],
+    ["M9", 829.052, 91.560],
+    ["M9", 829.052, 128.760],
+    ["M9", 829.052, 131.960],
+    ["M9", 829.052, 135.160],
+    ["M9", 829.052, 138.360],
+    ["M9", 829.052, 141.560],
+    ["M9", 829.052, 178.760],
+    ["M9", 829.052, 181.960],
+    ["M9", 829.052, 185.160],
+    ["M9", 829.052, 188.360],
+    ["M9", 829.052, 191.560],
+    ["M9", 829.052, 228.760],
+    ["M9", 829.052, 231.960],
+    ["M9", 829.052, 235.160],
+    ["M9", 829.052, 238.360],
+    ["M9", 829.052, 241.560],
+    ["M9", 829.052, 278.760],
+    ["M9", 829.052, 281.960],
+    ["M9", 829.052, 285.160],
+    ["M9", 829.052, 288.360],
+    ["M9", 879.052, 28.760],
+    ["M9", 879.052, 31.960],
+    ["M9", 879.052, 35.160],
+    ["M9", 879.052, 38.360],
+    ["M9", 879.052, 41.560],
+    ["M9", 879.052, 78.760],
+    ["M9", 879.052, 81.960],
+    ["M9", 879.052, 85.160],
+    ["M9", 879.052, 88.360],
+    ["M9", 879.052, 91.560],
+    ["M9", 879.052, 128.760],
+    ["M9", 879.052, 131.960],
+    ["M9", 879.052, 135.160],
+    ["M9", 879.052, 138.360],
+    ["M9", 879.052, 141.560],
+    ["M9", 879.052, 178.760],
+    ["M9", 879.052, 181.960],
+    ["M9", 879.052, 185.160],
+    ["M9", 879.052, 188.360],
+    ["M9", 879.052, 191.560],
+    ["M9", 879.052, 228.760],
+    ["M9", 879.052, 231.960],
+    ["M9", 879.052, 235.160],
+    ["M9", 879.052, 238.360],
+    ["M9", 879.052, 241.560],
+    ["M9", 879.052, 278.760],
+    ["M9", 879.052, 281.960],
+    ["M9", 879.052, 285.160],
+    ["M9", 879.052, 288.360],
 ]
