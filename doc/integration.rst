@@ -111,19 +111,24 @@ straps run north to south over the full height and are the macro's supply
 pins.
 
 The chip's bumps are expected straight on those straps. Each rail's bumps
-stand 50 um apart on a square grid, and the ``VSS`` bumps sit at the
-centres of the ``VDD`` squares. The drop analysis models each bump as a
-16 um pad on an M9 strap of its rail, fed at five points 3.2 um apart along
-the strap. In the committed feed points (origin at the lower left corner of
-the die) the pads are centred at:
+stand 50 um apart on a square grid, and the ``VSS`` bumps sit near the
+centres of the ``VDD`` squares. Each pad covers an M8 strap of its own
+rail, so that the via stack from M9 down lies under the pad: a ``VSS`` row
+centred exactly between the ``VDD`` rows would miss its M8 straps by
+0.34 um, and its current would then reach M8 through 9.5 um of M9 (3.51%
+of ground drop on r16, against 1.71% with the pads over the straps). The
+drop analysis models each bump as a 16 um pad on an M9 strap of its rail,
+fed at five points 3.2 um apart along the strap. In the committed feed
+points (origin at the lower left corner of the die) the pads are centred
+at:
 
-=======  =======================  ====================  ====================
-rail     x (um)                   y (um)                pads
-=======  =======================  ====================  ====================
-``VDD``  7.252 + 50i, i = 0..17   12.5 + 50j, j = 0..5  108
-``VSS``  29.052 + 50i, i = 0..17  37.5 + 50j, j = 0..5  108, the top row
-                                                        with 3 points each
-=======  =======================  ====================  ====================
+=======  =======================  ======================  ====================
+rail     x (um)                   y (um)                  pads
+=======  =======================  ======================  ====================
+``VDD``  7.252 + 50i, i = 0..17   12.5 + 50j, j = 0..5    108
+``VSS``  29.052 + 50i, i = 0..17  35.16 + 50j, j = 0..5   108, the top row
+                                                          with 4 points each
+=======  =======================  ======================  ====================
 
 These points are generated from the top's supply grid by ``make bumps``
 (``scripts/bump_sources.tcl``) into ``signoff/astc_encoder.bumps.toml``,
@@ -132,11 +137,12 @@ elsewhere over the macro, that file must hold the chip's own points and the
 top's drop must be judged again.
 
 The specification allows 3% of static drop on each rail, from these feed
-points down to the cells. We split it as 0.5% inside the lane and 2.5% at
+points down to the cells. It is split as 0.5% inside the lane and 2.5% at
 the top, because the two drops add. The chip's own drop above M9, in the
 bumps and the package, is not part of that budget. The lane's drop is
-0.497% on ``VDD`` in r12. The top's drop has not been measured yet,
-because the workload fails on the final netlist of r14 (:doc:`signoff`).
+0.451% in r16n. The top's drop with the workload's activity is 1.64% on
+``VDD`` and 1.71% on ``VSS`` (r16's routed top, sign-off's drop check
+alone, commit bb295a6).
 
 Clock
 -----

@@ -94,6 +94,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_cts_post.tcl
 # ones whose hold misses by 14.1 ps at FF.
 export PORT_CLOCK_BALANCE = 1
 export HOLD_SLACK_MARGIN = 5
+# Paths with a narrow hold window (the resolve inputs) are padded in SLVT
+# after each timing repair: flow/scripts/hold_window.tcl
+export HOLD_WINDOW_REPAIR = 1
 
 # global route
 # As at the lane, M2 and M3 held most of the wire (r14: 122 and 98 mm

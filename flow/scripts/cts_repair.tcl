@@ -10,5 +10,9 @@ if {[info exists ::env(PORT_CLOCK_BALANCE)] && $::env(PORT_CLOCK_BALANCE)} {
 }
 
 repair_timing_helper
+if {[info exists ::env(HOLD_WINDOW_REPAIR)] && $::env(HOLD_WINDOW_REPAIR)} {
+    source $::env(FLOW_DIR)/scripts/hold_window.tcl
+    hold_window_repair $::env(HOLD_SLACK_MARGIN) 30 4 {estimate_parasitics -placement}
+}
 detailed_placement
 check_placement -verbose

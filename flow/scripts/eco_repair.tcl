@@ -131,6 +131,10 @@ proc pad_hold_endpoints {margin rounds} {
     return $padded
 }
 set ::eco_hold_pads 0
+if {[info exists ::env(HOLD_WINDOW_REPAIR)] && $::env(HOLD_WINDOW_REPAIR)} {
+    source $::env(FLOW_DIR)/scripts/hold_window.tcl
+    hold_window_repair 3 30 4
+}
 puts "hold buffers in front of endpoints: [pad_hold_endpoints 3 4]"
 report_worst_slack -max
 report_worst_slack -min

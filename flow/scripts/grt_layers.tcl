@@ -17,3 +17,18 @@ foreach {layer value} $grt_adjustment {
     }
     set_global_routing_layer_adjustment $layer $value
 }
+
+# After the flow's timing repair at global route, the paths with a narrow
+# hold window get their SLVT padding (flow/scripts/hold_window.tcl). The
+# flow's global-route step has no hook after its repair, so the repair's
+# helper is wrapped; the step's detailed placement and incremental routing
+# follow it as before.
+if {[info exists ::env(HOLD_WINDOW_REPAIR)] && $::env(HOLD_WINDOW_REPAIR)
+        && [info commands ::flow_repair_timing_helper] eq ""} {
+    source $::env(FLOW_DIR)/scripts/hold_window.tcl
+    rename ::repair_timing_helper ::flow_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        ::flow_repair_timing_helper {*}$args
+        hold_window_repair $::env(HOLD_SLACK_MARGIN) 30 4 {estimate_parasitics -global_routing}
+    }
+}

@@ -83,6 +83,10 @@ for {set column 0} {$column < $column_count} {incr column} {
     lappend ::groups [list lanes_$column $column [$block findInst clk_lanes_$column] [sinks_below $lanes]]
     set registers [[[$block findInst clk_registers_$column] findITerm Y] getNet]
     lappend ::groups [list registers_$column $column [$block findInst clk_registers_$column] [sinks_below $registers]]
+    set ports [$block findInst clk_ports_$column]
+    if {$ports ne "NULL"} {
+        lappend ::groups [list ports_$column $column $ports [sinks_below [[$ports findITerm Y] getNet]]]
+    }
     set gates [$block findInst clk_gates_$column]
     if {$gates ne "NULL"} {
         foreach pin [sinks_below [[$gates findITerm Y] getNet]] {

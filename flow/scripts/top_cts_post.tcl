@@ -9,7 +9,10 @@ connect_sram_clocks $block $::sram_clock_pins
 # leaf buffer of their own beside them. Such a net spans its part of the
 # column, and r16 clocked scan_out_stage_16 from clknet_2_1_0 of column 5
 # (61 fF, 11 loads): 109 ps of clock slew at SS, 97.7 ps at TT in sign-off
-# against its 60 ps, and a level earlier than the registers on leaves.
+# against its 60 ps, and a level earlier than the registers on leaves. A
+# leaf with only the tree builder's dummy load beside its registers is no
+# upper net: r18's first tree gave 13 resolve registers on such a leaf a
+# buffer each, and clocked them 35 ps after the mean.
 proc give_leaf_buffers {block master} {
     set added 0
     foreach net [$block getNets] {
@@ -21,7 +24,11 @@ proc give_leaf_buffers {block master} {
             set inst [$iterm getInst]
             set name [[$inst getMaster] getName]
             if {[string match BUF* $name]} {
-                set drives_buffers 1
+                # The tree builder's dummy loads (clkload*) drive nothing.
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+                    set drives_buffers 1
+                }
             } elseif {[string match {*DF*} $name]} {
                 lappend registers $iterm
             }

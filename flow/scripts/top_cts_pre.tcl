@@ -5,8 +5,8 @@
 # one for the top's registers.
 # The lanes' trunk ends in a tap for the two lane clock pins of each lane
 # column. The registers' trunk ends in a column buffer in the middle of each
-# column, which drives the root of the column's register tree and the root
-# of its clock gates. The tree builder then builds the register trees and
+# column, which drives the root of the column's register tree, the root of
+# its port registers' tree and the root of its clock gates. The tree builder then builds the register trees and
 # the gated trees only (CTS_ARGS -clk_nets), and
 # flow/scripts/top_clock_balance.tcl pads the branches after it.
 
@@ -125,7 +125,34 @@ proc column_of {x} {
     }
     return $best
 }
+# Registers behind the resolve and block ports get a branch of their own
+# in each column. Port budgets count from the mean clock arrival and the
+# resolve port leaves a third of a cycle each way, so those registers need
+# the mean within a few ps. Inside a column's register tree the resolve
+# registers fell on several leaves 40 ps apart at SS (r16c, global route),
+# and hold repair stopped at -19.2 ps on the late ones while setup failed on
+# the early ones. Scan ports keep their registers in the column's tree:
+# their chain ends lie far apart, and in the port branch one shared a leaf
+# with a resolve register 53 um away, 54 ps after the mean (r18's second
+# tree).
+set ::port_registers {}
+foreach port [get_ports {rsv_* blk_*}] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} continue
+    if {$direction eq "input"} {
+        set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+        set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+        if {[get_property $pin is_port]} continue
+        dict set ::port_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+}
+
 set column_registers [lrepeat $column_count {}]
+set column_ports [lrepeat $column_count {}]
 set column_gates [lrepeat $column_count {}]
 foreach pin [$clock_net getITerms] {
     if {[$pin getIoType] ne "INPUT"} continue
@@ -133,6 +160,8 @@ foreach pin [$clock_net getITerms] {
     set column [column_of [microns [lindex [$inst getLocation] 0]]]
     if {[string match ICG* [[$inst getMaster] getName]]} {
         lset column_gates $column [concat [lindex $column_gates $column] [list $pin]]
+    } elseif {[dict exists $::port_registers [$inst getName]]} {
+        lset column_ports $column [concat [lindex $column_ports $column] [list $pin]]
     } else {
         lset column_registers $column [concat [lindex $column_registers $column] [list $pin]]
     }
@@ -194,6 +223,14 @@ for {set column 0} {$column < $column_count} {incr column} {
         $pin connect $register_net
     }
 
+    if {[llength [lindex $column_ports $column]] > 0} {
+        set port_net [new_net clk_ports_$column]
+        new_buffer clk_ports_$column $::clock_master [expr {$x + 4}] $spine_middle $column_net $port_net
+        foreach pin [lindex $column_ports $column] {
+            $pin connect $port_net
+        }
+    }
+
     if {[llength [lindex $column_gates $column]] > 0} {
         set gate_net [new_net clk_gates_$column]
         new_buffer clk_gates_$column $::clock_master [expr {$x - 2}] $spine_middle $column_net $gate_net
@@ -201,14 +238,19 @@ for {set column 0} {$column < $column_count} {incr column} {
             $pin connect $gate_net
         }
     }
-    puts [format "column %d at x %.1f: %d registers, %d clock gates, lanes at x %.1f" $column $x \
-        [llength [lindex $column_registers $column]] [llength [lindex $column_gates $column]] [lindex $lane_ends $column]]
+    puts [format "column %d at x %.1f: %d registers, %d port registers, %d clock gates, lanes at x %.1f" $column $x \
+        [llength [lindex $column_registers $column]] [llength [lindex $column_ports $column]] \
+        [llength [lindex $column_gates $column]] [lindex $lane_ends $column]]
 }
 
 # The tree builder builds the register trees and every gated tree.
 set tree_nets {}
 for {set column 0} {$column < $column_count} {incr column} {
     lappend tree_nets [[[[$block findInst clk_registers_$column] findITerm Y] getNet] getName]
+    set ports [$block findInst clk_ports_$column]
+    if {$ports ne "NULL"} {
+        lappend tree_nets [[[$ports findITerm Y] getNet] getName]
+    }
 }
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
