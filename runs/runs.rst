@@ -189,6 +189,15 @@ WNS and TNS are setup figures in ps.
      - 0
      - 14,697 after the first pass, 1,721 after the second
      - 447.6 mm of global-route wire
+   * - :doc:`r18_top_resolve_window`
+     - astc_encoder
+     - port branches in the tree, SLVT hold padding, ECO on the routed database with r16n's views; its sign-off run cut off with its machine
+     - +0.26 (tree), -6.45 (global route's own estimate), +17.0 before the ECO, +10.85 after it
+     - 0
+     - +0.94 (tree, 376 SLVT pads), -9.9 before the ECO, +3.0 after it
+     - 0
+     - 0 after 7 router passes and after the ECO's 7
+     - 510,461 um of global-route wire
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -220,5 +229,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r14_top_route_signoff
    r16_both_levels
    r17_top_final_signoff
+   r18_top_resolve_window
    checks_fail_once
    ci_time

@@ -46,12 +46,17 @@ first time. It fails on three counts: hold misses by 14.1 ps at FF at 46
 endpoints, the worst at the resolve port's inputs, whose window is too
 narrow for both checks on this tree; clocks, with 97.7 ps of clock slew at
 TT at four scan hand-off registers that the tree builder hung on upper
-tree nets, and one resolve register 47.3 ps before the mean; and VSS drops
-3.51% against the top's 2.5% (VDD 1.64%), for a cause not yet found. The
-tree scripts now give such registers a leaf buffer and estimate the clock
+tree nets, and one resolve register 47.3 ps before the mean; and VSS
+dropped 3.51% against the top's 2.5% (VDD 1.64%). The ground bumps had
+missed their M8 straps by 0.34 um; with the bump rows moved over them, the
+drop check alone on r16 passes (VDD 1.64%, VSS 1.71%, runs record r18).
+The tree scripts now give such registers a leaf buffer, estimate the clock
 wires with a capacitance fitted to extraction (the top's estimate was 82
-ps late at SS), from the top's next tree on; the resolve window and the
-VSS drop are open.
+ps late at SS), give the resolve and block ports' registers a branch of
+their own and pad narrow hold windows in SLVT. r18 took them through the
+ECO (setup +10.85 ps, hold +3.0 ps in the flow's own extraction), and its
+sign-off run was cut off with its machine before any check reported, so
+the resolve window is open until a sign-off run reads it.
 Every miss is listed with its figure and cause in signoff/pending.
 
 | target | specification | measured | run |
@@ -75,7 +80,7 @@ Every miss is listed with its figure and cause in signoff/pending.
 | lane outline | 2:3 at 58%, at most 14,700 um2 | 146.61 x 97.74 um (14,330 um2), 58.1% at the start, 63.7% after routing | r16 |
 | channels | at most 12 um | 4 um with hard blockages | r08 |
 | SLVT share | at most 25% per level | lane 15.6%, top 5.4% (final databases) | r16 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.451% with the workload's 10.49 mW (r16n); top VSS 3.51% (FAIL) and VDD 1.64% with the workload's 172 mW (r16) | r16n, r16 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.451% with the workload's 10.49 mW (r16n); top VSS 3.51% (FAIL) and VDD 1.64% with the workload's 172 mW (r16); with the bumps over their straps VSS 1.71%, VDD 1.64% (drop check alone on r16, commit `bb295a6`) | r16n, r16 |
 | flat timing | met across the hierarchy | setup +5.6 ps at SS (inside lane 5); hold -15.1 ps at FF (resolve input) and -6.5 ps at SS (a scan path into spine stage 5), `scripts/flat_timing.sh` FAIL | r16 with r16n |
 | DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks (r16n); top: drc (546 windows) and lvs pass, 19 checks pass, SIGNOFF FAIL: slack, clocks and ir open, the rest only on pending rows since removed (r16) | r16n, r16 |
 
@@ -96,7 +101,8 @@ fail on a bad input, and CI with its checks side by side.
 Open, with their figures in signoff/pending and the runs record:
 - the top's hold at the resolve port's inputs and its clock checks (a tree
   with the fitted clock estimate and leaf buffers, tried at the tree and at
-  global route in r16c), and its VSS drop (r16),
+  global route in r16c, then through the ECO in r18, whose sign-off run
+  was lost with its machine),
 - the lane's port registers against the plan's 30 ps (clock report), fixed
   in the tree scripts for the lane's next tree,
 - the lane's and the top's router time (2 h 23 min and 2 h 0 min side by
