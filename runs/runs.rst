@@ -198,6 +198,15 @@ WNS and TNS are setup figures in ps.
      - 0
      - 0 after 7 router passes and after the ECO's 7
      - 510,461 um of global-route wire
+   * - :doc:`r19_clean_build`
+     - astc_lane, astc_encoder
+     - clean build from an empty folder, both in detailed routing at this record
+     - lane +2.98, top +0.15 (global route)
+     - 0
+     - lane +15.0, top -8.66 at a resolve input (global route)
+     - 
+     - not finished
+     - lane 405,739 um, top 510,906 um of global-route wire
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -230,5 +239,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r16_both_levels
    r17_top_final_signoff
    r18_top_resolve_window
+   r19_clean_build
    checks_fail_once
    ci_time

@@ -111,7 +111,9 @@ Open, with their figures in signoff/pending and the runs record:
   untouched cells is meant to cut,
 - flat timing's hold (-15.1 ps at a resolve input, -6.5 ps on a scan path
   into spine stage 5) and the top's scan shift on r16 (not run),
-- one clean `make -k -j2 signoff` from an empty build,
+- one clean `make -k -j2 signoff` from an empty build (r19 started one;
+  both levels were in detailed routing at this README, and the top's
+  resolve inputs still missed hold by 8.66 ps at global route),
 - the lane's size, 2.2 times the plan (r01), which sets the total near
   817,000 placed cells.
 
