@@ -60,6 +60,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 # Clock gates' branches padded to the ungated registers, and port registers
 # to the mean arrival, before timing repair (flow/scripts/port_clock_balance.tcl)
 export PORT_CLOCK_BALANCE = 1
+# Scan chains taken again in the order of the tree's leaves, before hold
+# repair: chains stitched by location crossed leaves at 4,971 of 7,438 links
+# on r20's tree, and 4,675 of the 5,333 hold buffers were on links across
+# leaves (flow/scripts/scan_reorder.tcl)
+export SCAN_REORDER = 1
 # Hold is repaired to 15 ps above the 8 ps uncertainty at the tree and at
 # global route, on estimated wires: the routed and extracted r16 lane kept
 # +8.4 ps of it at FF in sign-off, so about 7 ps go between the estimate and

@@ -8,6 +8,12 @@ if {[info exists ::env(PORT_CLOCK_BALANCE)] && $::env(PORT_CLOCK_BALANCE)} {
     source $::env(FLOW_DIR)/scripts/port_clock_balance.tcl
     estimate_parasitics -placement
 }
+# Scan chains in the order of the tree's leaves, before hold repair
+# (flow/scripts/scan_reorder.tcl)
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+    source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
+    estimate_parasitics -placement
+}
 
 repair_timing_helper
 if {[info exists ::env(HOLD_WINDOW_REPAIR)] && $::env(HOLD_WINDOW_REPAIR)} {
