@@ -97,6 +97,9 @@ export HOLD_SLACK_MARGIN = 5
 # Paths with a narrow hold window (the resolve inputs) are padded in SLVT
 # after each timing repair: flow/scripts/hold_window.tcl
 export HOLD_WINDOW_REPAIR = 1
+# Each chain's spine flops taken again in the order of the tree's leaves
+# before hold repair, as in the lane (flow/scripts/scan_reorder.tcl)
+export SCAN_REORDER = 1
 
 # global route
 # As at the lane, M2 and M3 held most of the wire (r14: 122 and 98 mm

@@ -13,7 +13,8 @@
 # the groups are taken in a serpentine through upright stripes by their
 # centroids (an even count, so that both ends stay at the south edge beside
 # the pins), and within a group each next flop is the nearest one not yet
-# taken. Buffers that only served the old scan links are removed.
+# taken. Buffers that only served the old scan links are removed. At the
+# top, each chain's spine flops are taken so, up to its lane.
 
 set block [ord::get_db_block]
 
@@ -60,9 +61,9 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The chain from a scan input port: {head_net flops tail_pin}. The head net
-# drives the first flop's scan input. The tail pin is the load nearest the
-# scan output port whose path to it serves that port alone.
+# The chain's flops from a scan input port: {head_net flops tail_pin}. The
+# head net drives the first flop's scan input. The tail pin is the load
+# nearest the last flop on the path that serves the chain's end alone.
 proc trace_chain {block index} {
     set in_port [$block findBTerm "scan_in\[$index\]"]
     set out_port [$block findBTerm "scan_out\[$index\]"]
@@ -95,28 +96,64 @@ proc trace_chain {block index} {
         }
         set pin [lindex $next 0]
     }
-    # Back from the output port to the last flop, while each buffer on the
-    # way drives that path alone
-    set tail $out_port
-    set net [$out_port getNet]
+    # The chain's part ends at its scan output port (a lane) or at a lane's
+    # scan input (the top, whose chains run on through a lane). Back from
+    # there to the last flop, while each buffer on the way drives that path
+    # alone.
+    set ends [chain_ends_below [[[lindex $flops end] findITerm QN] getNet]]
+    if {[llength $ends] != 1} {
+        error "chain $index: [llength $ends] scan outputs or lane scan inputs after [[lindex $flops end] getName]"
+    }
+    set tail [lindex $ends 0]
+    set net [$tail getNet]
+    set alone 1
     while {1} {
         set driver [net_driver $net]
         if {$driver eq ""} {
-            error "scan_out\[$index\] has no driver"
+            error "chain $index: [$net getName] has no driver"
         }
         set inst [$driver getInst]
         if {[$inst getName] eq [[lindex $flops end] getName]} break
         if {![is_plain_buffer $inst]} {
-            error "scan_out\[$index\] is driven through [[$inst getMaster] getName], not from the chain's last flop"
+            error "chain $index ends through [[$inst getMaster] getName], not from its last flop"
         }
         set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
         set input [$inst findITerm A]
-        if {$loads == 1} {
+        if {$loads != 1} {
+            set alone 0
+        }
+        if {$alone} {
             set tail $input
         }
         set net [$input getNet]
     }
     return [list $head_net $flops $tail]
+}
+
+# Scan output ports and lanes' scan inputs below a net, through plain
+# buffers
+proc chain_ends_below {net} {
+    set found {}
+    foreach port [$net getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+            lappend found $port
+        }
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {[[$inst getMaster] isBlock]} {
+            if {[string match scan_in* [[$pin getMTerm] getName]]} {
+                lappend found $pin
+            }
+        } elseif {[is_plain_buffer $inst]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                set found [concat $found [chain_ends_below $output]]
+            }
+        }
+    }
+    return $found
 }
 
 # Nearest-neighbour walk through a group's flops from a point
