@@ -98,8 +98,13 @@ export HOLD_SLACK_MARGIN = 5
 # after each timing repair: flow/scripts/hold_window.tcl
 export HOLD_WINDOW_REPAIR = 1
 # Each chain's spine flops taken again in the order of the tree's leaves
-# before hold repair, as in the lane (flow/scripts/scan_reorder.tcl)
+# before hold repair, as in the lane (flow/scripts/scan_reorder.tcl), with
+# the leaves in the order in which the location stitch reaches them, so
+# that every chain keeps its first and last flop beside its ports: taken in
+# stripes from the south-west, chain 12 began far from scan_in[12], which
+# then missed setup by 111 ps at global route (r20's second top tree)
 export SCAN_REORDER = 1
+export SCAN_REORDER_BY = stitch
 
 # global route
 # As at the lane, M2 and M3 held most of the wire (r14: 122 and 98 mm

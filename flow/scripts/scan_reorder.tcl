@@ -13,7 +13,11 @@
 # the groups are taken in a serpentine through upright stripes by their
 # centroids (an even count, so that both ends stay at the south edge beside
 # the pins), and within a group each next flop is the nearest one not yet
-# taken. Buffers that only served the old scan links are removed. At the
+# taken. With SCAN_REORDER_BY = stitch, the groups are taken instead in the
+# order in which the location stitch first reaches them, so that each
+# chain's ends stay where that stitch put them: r20's second top tree, in
+# stripes from the south-west, began chain 12 far from scan_in[12], and that
+# input then missed setup by 111 ps at global route. Buffers that only served the old scan links are removed. At the
 # top, each chain's spine flops are taken so, up to its lane.
 
 set block [ord::get_db_block]
@@ -224,6 +228,53 @@ proc leaf_order {block flops start stripes} {
     return $order
 }
 
+# The leaves in the order in which the location stitch first reaches them,
+# each walked from the point where the last one ended, and the old last
+# flop's leaf last. The chain keeps its old first and last flops.
+proc stitch_order {flops start} {
+    set groups [dict create]
+    foreach inst $flops {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set first_leaf [[[$first findITerm CLK] getNet] getName]
+    set last_leaf [[[$last findITerm CLK] getNet] getName]
+    set sequence {}
+    foreach inst $flops {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {[lsearch -exact $sequence $leaf] < 0} {
+            lappend sequence $leaf
+        }
+    }
+    # The old last flop's leaf goes last, unless it is also the first's.
+    if {$last_leaf ne $first_leaf} {
+        set sequence [concat [lsearch -all -inline -not -exact $sequence $last_leaf] [list $last_leaf]]
+    }
+    set order [list $first]
+    set point [location $first]
+    foreach leaf $sequence {
+        set members {}
+        foreach inst [dict get $groups $leaf] {
+            if {$inst ne $first && $inst ne $last} {
+                lappend members $inst
+            }
+        }
+        if {[llength $members]} {
+            set walk [nearest_walk $members $point]
+            set order [concat $order $walk]
+            set point [location [lindex $walk end]]
+        }
+    }
+    if {$last ne $first} {
+        lappend order $last
+    }
+    if {[llength $order] != [llength $flops]} {
+        error "stitch order lost flops: [llength $order] of [llength $flops]"
+    }
+    return $order
+}
+
 # Remove buffers whose output no longer reaches any load, and their inputs'
 # buffers in turn
 proc sweep_buffers {block names} {
@@ -299,7 +350,11 @@ foreach chain $chains {
     } else {
         set start [location [lindex $flops 0]]
     }
-    set order [leaf_order $block $flops $start $stripes]
+    if {[info exists ::env(SCAN_REORDER_BY)] && $::env(SCAN_REORDER_BY) eq "stitch"} {
+        set order [stitch_order $flops $start]
+    } else {
+        set order [leaf_order $block $flops $start $stripes]
+    }
     set before [cross_links $flops]
     set net $head_net
     foreach inst $order {
@@ -321,8 +376,12 @@ foreach chain $chains {
         lappend old_nets [$old getName]
     }
     set leaves [llength [lsort -unique [lmap inst $order {[[$inst findITerm CLK] getNet] getName}]]]
-    puts [format "Scan chain %d: %d flops on %d leaves, links across leaves %d -> %d (%d stripes)" \
-        $index [llength $flops] $leaves $before [cross_links $order] $stripes]
+    set ends [list [lindex $flops 0] [lindex $flops end] [lindex $order 0] [lindex $order end]]
+    lassign [lmap inst $ends {location $inst}] old_first old_last new_first new_last
+    puts [format "Scan chain %d: %d flops on %d leaves, links across leaves %d -> %d; first flop %.1f um from the old one, last %.1f um" \
+        $index [llength $flops] $leaves $before [cross_links $order] \
+        [expr {(abs([lindex $old_first 0] - [lindex $new_first 0]) + abs([lindex $old_first 1] - [lindex $new_first 1])) / double($dbu)}] \
+        [expr {(abs([lindex $old_last 0] - [lindex $new_last 0]) + abs([lindex $old_last 1] - [lindex $new_last 1])) / double($dbu)}]]
     incr index
 }
 puts "Scan reorder: [sweep_buffers $block $old_nets] buffers of old scan links removed"
