@@ -207,6 +207,15 @@ WNS and TNS are setup figures in ps.
      - 
      - not finished
      - lane 405,739 um, top 510,906 um of global-route wire
+   * - :doc:`r20_scan_reorder`
+     - astc_lane, astc_encoder
+     - clean build; scan chains reordered by clock leaf after each tree
+     - lane +19.9, top -3.9 (global route)
+     - 0
+     - lane +15.0, top -8.48 at a resolve input (global route)
+     - 
+     - 0 after 5 router passes at each level; the lane's ECO still routing
+     - hold buffers at the tree: lane 5,333 -> 1,300, top 3,952 -> 2,744
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -240,5 +249,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r17_top_final_signoff
    r18_top_resolve_window
    r19_clean_build
+   r20_scan_reorder
    checks_fail_once
    ci_time

@@ -59,6 +59,19 @@ sign-off run was cut off with its machine before any check reported, so
 the resolve window is open until a sign-off run reads it.
 Every miss is listed with its figure and cause in signoff/pending.
 
+A second clean build (r20, runs record r20) reorders each level's scan
+chains by clock-tree leaf after its tree (flow/scripts/scan_reorder.tcl),
+since the location stitch before the tree left most scan links between
+flops on different leaves, where they need hold buffers. Hold buffers at
+the lane's tree fell from 5,333 to 1,300 (61,371 instances against
+65,405), and at the top's from 3,952 to 2,744. The lane's router then
+took 2 h 10 min in five passes (r16: 2 h 23 min in seven), and the top's
+2 h 9 min in five beside it. The lane's final stage then needed six hold
+buffers and one threshold swap, and routing them again took a whole pass
+over the lane (39 min), so r20 did not reach its views or a sign-off run
+in its session. The top's
+resolve inputs still miss hold at global route (-8.48 ps), as in r19.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane, SS, 5% OCV | 889 ps | +2.9 ps, extracted (sign-off) | r16n |
@@ -111,9 +124,10 @@ Open, with their figures in signoff/pending and the runs record:
   untouched cells is meant to cut,
 - flat timing's hold (-15.1 ps at a resolve input, -6.5 ps on a scan path
   into spine stage 5) and the top's scan shift on r16 (not run),
-- one clean `make -k -j2 signoff` from an empty build (r19 started one;
-  both levels were in detailed routing at this README, and the top's
-  resolve inputs still missed hold by 8.66 ps at global route),
+- one clean `make -k -j2 signoff` from an empty build: r19 and r20
+  started one, and neither reached a sign-off run inside its session (r20
+  rebuilt both trees with the scan reorder; see its record for how far it
+  got),
 - the lane's size, 2.2 times the plan (r01), which sets the total near
   817,000 placed cells.
 
