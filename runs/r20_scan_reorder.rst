@@ -2,11 +2,13 @@ Scan chains by clock leaf, in a clean build of both levels (r20)
 ================================================================
 
 ``make -k -j2 signoff FLOW_VARIANT=r20`` from an empty build folder, on
-commit ``4dc4762``, started 18:13 UTC, lane on 8 threads and top on 7. Up
+commit ``4dc4762``, started 18:15 UTC, lane on 8 threads and top on 7. Up
 to each level's tree it repeats r19 exactly (the same hold buffer counts at
 both trees). Each level's tree was then built again with its scan chains
-reordered after the tree (below), the lane from 19:00 and the top from
-20:23; both levels then went on from their new trees.
+reordered after the tree (below): the lane's at 19:00 on commit
+``4feb0a2``, the top's at 19:43 (commit ``b7337be``) and again at 20:23
+(commit ``2e012c5``). Both levels went on from their last trees with
+``make lane-route`` and ``make top-route`` beside the first make.
 
 Scan links across clock leaves
 ------------------------------
