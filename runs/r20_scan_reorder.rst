@@ -7,8 +7,10 @@ to each level's tree it repeats r19 exactly (the same hold buffer counts at
 both trees). Each level's tree was then built again with its scan chains
 reordered after the tree (below): the lane's at 19:00 on commit
 ``4feb0a2``, the top's at 19:43 (commit ``b7337be``) and again at 20:23
-(commit ``2e012c5``). Both levels went on from their last trees with
-``make lane-route`` and ``make top-route`` beside the first make.
+(commit ``2e012c5``). The lane's tree came from ``make lane-cts``, and
+the same ``make -k -j2 signoff`` started again took the lane on from it;
+the top's trees came from ``make top-cts`` and its routing from ``make
+top-route``.
 
 Scan links across clock leaves
 ------------------------------
