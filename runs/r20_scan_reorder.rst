@@ -156,8 +156,9 @@ parasitics once for each corner: setup -5.65 ps at
 resizer swapped one threshold and inserted 6 hold buffers, for setup
 +12.58 ps and hold +4.03 ps in the same extraction. With the cells near
 them, 147 nets were routed again, and the router's first pass over the
-whole lane took 39 min 8 s and left 533 violations; its second pass was
-under way at this record. A six-buffer change costs a whole pass over the
+whole lane took 39 min 8 s and left 533 violations, and its second pass left 470;
+its third was under way at this record, so the ECO's routing was not
+converging quickly. A six-buffer change costs a whole pass over the
 lane, so a lane that leaves routing within its margins, with no ECO to
 make, is worth more to the build's time than the ECO's own speed.
 
