@@ -1,10 +1,11 @@
 # Timing ECO on the routed database
 #
-# The extracted parasitics of the final database drive a setup repair by
-# sizing and threshold swaps, then a hold repair. Only the nets of cells
-# that changed lose their wires, and the router fills those in again. The
-# result is written as 6_1_fill.odb, from which the final report and the
-# GDS are made again (make do-6_report do-gds).
+# The extracted parasitics of the final database drive threshold swaps
+# first, which keep every routed wire; where they do not meet both checks,
+# a setup repair by sizing and threshold swaps follows, then a hold repair.
+# Only the nets of cells that changed lose their wires, and the router
+# fills those in again. The result is written as 6_1_fill.odb, from which
+# the final report and the GDS are made again (make do-6_report do-gds).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -35,6 +36,44 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0} {
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     exit 0
+}
+
+# Threshold swaps come first, since they keep the routed wires
+# (flow/scripts/eco_vt_swap.tcl). r20's lane met setup with one swap but
+# needed six hold buffers, and routing their nets again took a pass over the
+# whole lane: 39 minutes, 533 violations left, 470 after the second pass.
+# When the swaps alone meet both checks, the database is written without
+# routing; otherwise they stand and the repair below goes on from them.
+source $::env(FLOW_DIR)/scripts/eco_vt_swap.tcl
+if {$limit_violations == 0} {
+    set swaps 0
+    for {set pass 0} {$pass < 2} {incr pass} {
+        incr swaps [vt_swap_repair setup 3 3 24]
+        incr swaps [vt_swap_repair hold 3 3 24]
+    }
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts "after $swaps threshold swaps: setup $setup_slack ps, hold $hold_slack ps, SLVT [format %.1f [vt_slvt_share]]% of cell area"
+    # r16's swaps in the global router's incremental mode lost the wires of
+    # seven nets; these swaps are made outside it, and a net left without
+    # a wire sends the database on to the repair below, which routes it.
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            incr unrouted
+        }
+    }
+    puts "connected nets without a wire after the swaps: $unrouted"
+    if {$setup_slack >= 0 && $hold_slack >= 0 && $unrouted == 0} {
+        report_worst_slack -max
+        report_worst_slack -min
+        report_tns
+        puts "timing met by threshold swaps: no net is routed again"
+        orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+        orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+        exit 0
+    }
 }
 
 # cells and their connections before the repair
