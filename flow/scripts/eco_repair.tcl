@@ -10,11 +10,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 source $::env(LAYER_PARASITICS_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
+# The parasitics come before the constraints: the port budgets count from
+# the register whose extracted clock arrival lies nearest the mean at every
+# corner, and the constraints pick that register as they are read.
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
 report_worst_slack -max
