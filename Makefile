@@ -72,9 +72,12 @@ ci: check-lane-floorplan early-lane early-top bench model-test xcheck
 # post-layout scripts, with the levels side by side (make -k -j2 signoff).
 # It takes hours and runs outside CI.
 SIGNOFF_RUN = $(SIGNOFF) run --record
-# The two sign-off runs may overlap, so each keeps to its own share.
+# The lane's sign-off run overlaps the top's router (7 threads), so it
+# keeps to 6 cores. The top's run starts once the lane's has ended and
+# the top is routed, beside at most one single-threaded post-layout script
+# (make -j2), so it takes 12: its drc check alone took 8,388 s on 7 (r17).
 LANE_SIGNOFF_CORES ?= 6
-TOP_SIGNOFF_CORES ?= 8
+TOP_SIGNOFF_CORES ?= 12
 
 signoff: signoff-lane signoff-top postlayout-lane postlayout-top lane-handoff top-handoff
 
