@@ -4,9 +4,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
+# The padding moves the mean arrival, so the constraints are read again
+# after it: the port budgets count from the register nearest the mean.
 if {[info exists ::env(PORT_CLOCK_BALANCE)] && $::env(PORT_CLOCK_BALANCE)} {
     source $::env(FLOW_DIR)/scripts/port_clock_balance.tcl
     estimate_parasitics -placement
+    read_sdc $::env(FLOW_SDC_FILE)
 }
 # Scan chains in the order of the tree's leaves, before hold repair
 # (flow/scripts/scan_reorder.tcl)
