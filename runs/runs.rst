@@ -216,6 +216,15 @@ WNS and TNS are setup figures in ps.
      - 
      - 0 after 5 router passes at each level; the lane's ECO still routing
      - hold buffers at the tree: lane 5,333 -> 1,300, top 3,952 -> 2,744
+   * - :doc:`r21_swap_eco`
+     - astc_lane
+     - clean build; ECO by threshold swaps alone, nothing routed again; SIGNOFF PASS, 27 checks; scan shift and clock report pass
+     - +19.88 (global route), -5.65 before the ECO, +12.58 after it; +12.6 at SS (sign-off)
+     - 0
+     - +14.93 (global route), +0.36 before the ECO, +5.38 after it; +5.4 at FF (sign-off)
+     - 0
+     - 0 after 5 router passes (53 min); drc and lvs pass
+     - 8,405 cell area in 14,330 die; 60,034 placed cells
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -250,5 +259,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r18_top_resolve_window
    r19_clean_build
    r20_scan_reorder
+   r21_swap_eco
    checks_fail_once
    ci_time

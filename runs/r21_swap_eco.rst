@@ -1,0 +1,202 @@
+Threshold swaps in the final stage, in a clean build of both levels (r21)
+=========================================================================
+
+``make -k -j2 signoff FLOW_VARIANT=r21`` from an empty build folder, on
+commit ``f15f518``, started 23:50 UTC, lane on 8 threads and top on 7, on a
+new machine of the same kind (15 cores, 47 GB), which ran each step in
+about half of r20's time. Three commits went in while it ran, each before
+the step that reads it:
+
+- ``2ac8567`` and ``fe8eec3``, the final stage's ECO (below), committed
+  before either level was routed;
+- ``fc061ca``, the tree step reads the constraints again after the port
+  registers' padding, committed before the top's tree step (00:26) and
+  after the lane's (00:03).
+
+``74c7675`` gives the top's sign-off run 12 cores in place of 8; this run's
+make had read 8.
+
+The lane repeats r20
+--------------------
+
+Up to its router the lane is r20's lane step for step: the same scan
+reorder (links across leaves 2,737 to 369 and 2,234 to 368 in the two
+chains), 1,300 hold buffers from the tree's repair, and at global route
+401,234 um of wire, setup +19.88 ps and hold +14.93 ps after 192 hold
+buffers. Its router's first two passes left the same 15,135 and 2,021
+violations as r20's.
+
+The reordered chains flushed
+----------------------------
+
+r20 reordered the scan chains by clock leaf after the tree, and no chain
+had been flushed since. The project's scan shift simulation
+(scripts/scan_shift.sh, which traces each chain from the netlist and
+shifts a pattern through it) was run on a netlist written from r21's lane
+tree database (``4_cts.odb``, after the reorder and the tree's hold
+repair):
+
+.. code-block:: text
+
+   chain  0:  3719 flops, inverting (top 3719)
+   chain  1:  3719 flops, inverting (top 3719)
+   Chains: 2, scan flops: 7438, chained: 7438
+   chain  0: length  3719, inverting, 0 mismatches
+   chain  1: length  3719, inverting, 0 mismatches
+   SCAN SHIFT PASS: 2 chains, longest 3719
+
+The same script runs on the final netlists in ``make signoff``.
+
+The final stage's ECO
+---------------------
+
+r20's lane ECO met setup with one threshold swap but needed six hold
+buffers, and routing their nets again took a pass over the whole lane (39
+minutes, 533 violations left, 470 after the second pass). ASAP7's three
+threshold flavours of a cell share its layout but for the implant layers,
+so a swap between them keeps every routed wire.
+
+flow/scripts/eco_vt_swap.tcl now runs first in the ECO stage. For each
+endpoint short of its 3 ps margin, it walks the worst path back from the
+endpoint and swaps a data-path cell (never a register, clock gate or
+clock-network cell) to the next slower flavour for hold or the next faster
+one for setup, the slowest cells first for setup. A swap stands only where
+the endpoint gains and the other check keeps 3 ps on every path through the
+cell, and no swap to SLVT is made at 24% of the cell area in SLVT. The
+swaps go through replace_cell outside the global router's incremental mode,
+so no net is marked for routing (r16's swaps inside it lost seven nets'
+wires). When both checks meet after two rounds of setup and hold swaps and
+no connected net is without a wire, the database is written as it is and
+nothing is routed; otherwise the swaps stand and the resizer's repair goes
+on from them as before.
+
+On r21's placed lane, with placement's estimate and margins set above the
+worst slacks to give it work, one setup swap (an XOR2x2 from RVT to LVT)
+took the worst setup endpoint from -1.64 to +16.08 ps, and 39 hold swaps
+(input buffers from LVT to RVT, about 1 to 2 ps each) ran in 2 s.
+
+The ECO also read the constraints before the extracted parasitics. The
+constraints pick the port budgets' reference register as they are read,
+the one whose clock arrival lies nearest the mean at every corner, so
+that order picked it on a clock without wires. The ECO now reads the
+parasitics first (``fe8eec3``).
+
+The top's tree
+--------------
+
+The tree step read the constraints, and with them picked the reference
+register, before the port registers' padding moved the mean arrival
+(flow/scripts/cts_repair.tcl); it now reads them again after the padding.
+The top's tree, built with it: 2,721 hold buffers (r20: 2,744), and the
+SLVT window repair made 486 buffers SLVT and added 260. The reorder kept
+each chain's ends as in r20.
+
+At global route the top read setup +0.36 ps and hold -2.51 ps at
+``rsv_data[50]`` to ``u_rsv_port.beat_data[50]`` after the resizer's 271
+hold buffers and the window repair's 68 (r20: -8.48 ps at
+``beat_data[125]``), with 515,815 um of wire.
+
+Lane routing
+------------
+
+``do-route`` from the lane's tree, 8 threads, beside the top's router on 7:
+
+.. code-block:: text
+
+   pass   violations   wall
+   0      15,135       0:12:07
+   1       2,021       0:16:29
+   2       1,499       0:12:48
+   3          23       0:07:42
+   4           0       0:00:58
+   5_2_route step      0:53:19    peak 19.5 GB (r20: 2 h 9 min 43 s on the earlier machine)
+
+298,427 um of routed wire. The passes left the same violations as r20's,
+each in 40 to 45% of its time, so the lane's layout is r20's and its
+picture is r20's (runs record r20).
+
+Lane final stage
+----------------
+
+The ECO stage read the extracted parasitics for each corner, then the
+constraints:
+
+.. code-block:: text
+
+   before the ECO: setup -5.6484817049556275 ps, hold 0.3647637761981193 ps, limit violations 0
+   setup swap: _089824_ AO21x1_ASAP7_75t_R -> AO21x1_ASAP7_75t_L, u_axis.multiplier[131]$_DFF_P_/D -5.65 -> 13.05 ps
+   hold swap: input77 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R, u_partition.product_high[31]$_DFFE_PP_/SE 0.36 -> 5.76 ps
+   after 2 threshold swaps: setup 12.575274205572539 ps, hold 5.384054335008932 ps, SLVT 14.8% of cell area
+   connected nets without a wire after the swaps: 0
+   timing met by threshold swaps: no net is routed again
+
+The setup miss is r20's, on the same path. The scan enable pin that r20's
+ECO read at -4.29 ps read +0.36 ps here: scan_en is an input port, so its
+hold check counts from the reference register, which the constraints now
+pick on the extracted clock. The stage took 46 s, where r20's was still
+routing after 80 minutes; the whole final stage (fill and final report,
+ECO, final report again, GDS) ran from 01:10 to 01:18, and the three
+timing views from 01:18 to 01:19.
+
+Lane sign-off
+-------------
+
+``signoff run --record -j 6 -D variant=r21 signoff/astc_lane.toml`` (from
+``make signoff``, beside the top's final stage), 01:21 to 01:37:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 121 s
+   PASS  lvs          7 of 7 items passed, 160 s
+   PASS  clocks       10 of 10 items passed, 285 s
+   PASS  routing      6 of 6 items passed, 415 s
+   PASS  gatesim      8 of 8 items passed, 456 s
+   PASS  power        3 of 3 items passed, 502 s
+   PASS  ir           2 of 2 items passed, 569 s
+   PASS  drc          3 of 3 items passed, 602 s
+   PASS  mutants      2 of 2 items passed, 663 s
+   PASS  rtl          6 of 6 items passed, 907 s
+   SIGNOFF PASS astc_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The lane is signed off from a clean build for the first time: the same 27
+checks as r16n, with no ECO routing. Setup binds at SS on
+``u_axis.step[13]`` to ``u_axis.multiplicand[127]`` (+12.575 ps) and hold
+at FF on the input ``tex_footprint[2]`` (+5.388 ps), which the ECO stage
+had read as +12.58 and +5.384 ps: with the parasitics read before the
+constraints and once for each corner, its figures equal sign-off's.
+
+=====================================  ==============  ==============
+figure (sign-off)                      r16n            r21
+=====================================  ==============  ==============
+setup, SS                              +2.9 ps         +12.6 ps
+hold, FF                               +8.4 ps         +5.4 ps
+placed cells                           64,702          60,034
+cell area                              8,744 um2       8,405 um2
+utilization                            63.7%           61.2%
+power (workload, TT)                   10.49 mW        10.43 mW
+IR drop                                0.451%          0.425%
+clock skew (sign-off)                  77.1 ps         41.3 ps
+port skew (sign-off)                                   21.3 ps
+routed wire                            302,504 um      298,428 um
+=====================================  ==============  ==============
+
+The mutants check passed with three survivors named in its notes, the same
+three that the earlier lane runs named (survivors 19, 29 and 101).
+
+Lane post-layout scripts
+------------------------
+
+Both ran in ``make signoff`` on the final netlist and SPEF and passed:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 2 chains, longest 3719
+   scan_shift astc_lane: PASS
+   insertion corner registers   min_ps  mean_ps   max_ps  skew_ps
+   insertion slow       7438    293.8    312.8    335.1     41.3
+   insertion fast       7438    165.8    178.5    201.3     35.5
+   clock_report astc_lane: PASS
+
+Every port group's registers lie within 21.3 ps of the mean (worst: the
+tex_ registers at FF), against the plan's 30 ps; r16's lane tree had them
+at 34.8 ps, before flow/scripts/port_clock_balance.tcl.

@@ -30,12 +30,14 @@ Both levels were taken through the flow again from fresh syntheses in r16,
 side by side: the top placed against the placed lane's views, built its
 tree against the lane tree's, and routed while the lane routed.
 
-The lane is **signed off**: SIGNOFF PASS with 27 checks passed (r16n,
-its routed r16 database finished without the ECO step), with setup +2.9 ps
-at SS, hold +8.4 ps at FF, the `rtl` check, drc and lvs passing. The lane's
-own clock report still fails (port registers up to 34.8 ps from the mean
-against the plan's 30 ps), which the tree scripts now fix from the next
-lane tree on.
+The lane is **signed off** from a clean build: SIGNOFF PASS with 27
+checks passed (r21, commit `f15f518` with the ECO commits `2ac8567` and
+`fe8eec3`), with setup +12.6 ps at SS, hold +5.4 ps at FF, the `rtl`
+check, drc and lvs passing. Its final stage met both checks with two
+threshold swaps, which keep every routed wire, so nothing was routed
+again; its own post-layout scripts pass (scan shift of both reordered
+chains, and the clock report with every port group within 21.3 ps of the
+mean against the plan's 30 ps).
 
 The top has been through its final stage with the routed lane's views and
 a whole sign-off run (r16, runs record r17). Its ECO swapped 7 thresholds
@@ -74,28 +76,28 @@ resolve inputs still miss hold at global route (-8.48 ps), as in r19.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane, SS, 5% OCV | 889 ps | +2.9 ps, extracted (sign-off) | r16n |
-| hold, lane | 0 ps | +8.4 ps (sign-off, FF) | r16n |
+| clock, lane, SS, 5% OCV | 889 ps | +12.6 ps, extracted (sign-off) | r21 |
+| hold, lane | 0 ps | +5.4 ps (sign-off, FF) | r21 |
 | clock, top, SS, 5% OCV | 889 ps | met in both modes at every corner, extracted (sign-off) | r16 |
 | hold, top | 0 ps | -14.1 ps at FF at 46 endpoints, the worst at resolve inputs; -4.5 ps at TT at 2, -2.4 ps at SS at one scan input (sign-off, after the ECO) | r16 |
-| clock insertion and skew, lane | port registers within 30 ps of the mean | 304.1 ps mean at SS, 77.1 ps skew; port registers up to 34.8 ps from the mean (clock report FAIL) | r16 |
+| clock insertion and skew, lane | port registers within 30 ps of the mean | 312.8 ps mean at SS, 41.3 ps skew; port registers within 21.3 ps of the mean (clock report PASS) | r21 |
 | clock insertion and skew, top | port registers within 30 ps of the mean | 606.0 ps mean at SS, 87.4 ps skew; resolve registers up to 47.3 ps before the mean (clock report FAIL) | r16 |
-| routing, lane | no overflow, no DRC | 0 overflow, 0 router violations after 7 passes, no open net (sign-off routing and lvs) | r16, r16n |
+| routing, lane | no overflow, no DRC | 0 overflow, 0 router violations after 5 passes, nothing routed again in the ECO, no open net (sign-off routing and lvs) | r21 |
 | routing, top | no overflow, no DRC | 0 overflow, 0 router violations after 5 passes and after the ECO's 5; sign-off routing and lvs pass | r16 |
-| scan shift, lane | every chain shifts, then a functional reset | 2 chains of 3,719 flops, 0 mismatches (`scripts/scan_shift.sh`) | r16 |
+| scan shift, lane | every chain shifts, then a functional reset | 2 chains of 3,719 flops, reordered by clock leaf, 0 mismatches (`scripts/scan_shift.sh`) | r21 |
 | scan shift, top | every chain shifts, then a functional reset | 24 chains of 3,995 or 3,996 flops (95,890), 0 mismatches, ports low after reset | r14 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
 | mutants | 85% of 30 and 70% of 20 at each level | pass at both levels (lane r16) | signoff `mutants` |
 | coverage | 90% of lines and branches | pass at both levels (lane r16), with exclusions and reasons in signoff/ | signoff `coverage` |
 | lane count | 12 to 16 | 12 | r01 |
-| cells | about 327,000 placed (716,000 as corrected in the specification) | lane 57,712 synthesized and 64,702 placed (r16); top 40,860 without fill, with 12 lanes and 5 SRAMs (r16); 817,284 placed in all | r16 |
-| lane outline | 2:3 at 58%, at most 14,700 um2 | 146.61 x 97.74 um (14,330 um2), 58.1% at the start, 63.7% after routing | r16 |
+| cells | about 327,000 placed (716,000 as corrected in the specification) | lane 57,712 synthesized and 60,034 placed (r21; 64,702 in r16); top 40,860 without fill, with 12 lanes and 5 SRAMs (r16); 817,284 placed in all (r16) | r21, r16 |
+| lane outline | 2:3 at 58%, at most 14,700 um2 | 146.61 x 97.74 um (14,330 um2), 58.1% at the start, 61.2% after routing | r21 |
 | channels | at most 12 um | 4 um with hard blockages | r08 |
-| SLVT share | at most 25% per level | lane 15.6%, top 5.4% (final databases) | r16 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.451% with the workload's 10.49 mW (r16n); top VSS 3.51% (FAIL) and VDD 1.64% with the workload's 172 mW (r16); with the bumps over their straps VSS 1.71%, VDD 1.64% (drop check alone on r16, commit `bb295a6`) | r16n, r16 |
+| SLVT share | at most 25% per level | lane 14.8% of cell area (r21, the ECO stage's count); top 5.4% (r16); final databases | r21, r16 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.425% with the workload's 10.43 mW (r21); top VSS 3.51% (FAIL) and VDD 1.64% with the workload's 172 mW (r16); with the bumps over their straps VSS 1.71%, VDD 1.64% (drop check alone on r16, commit `bb295a6`) | r21, r16 |
 | flat timing | met across the hierarchy | setup +5.6 ps at SS (inside lane 5); hold -15.1 ps at FF (resolve input) and -6.5 ps at SS (a scan path into spine stage 5), `scripts/flat_timing.sh` FAIL | r16 with r16n |
-| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks (r16n); top: drc (546 windows) and lvs pass, 19 checks pass, SIGNOFF FAIL: slack, clocks and ir open, the rest only on pending rows since removed (r16) | r16n, r16 |
+| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks, from a clean build (r21); top: drc (546 windows) and lvs pass, 19 checks pass, SIGNOFF FAIL: slack, clocks and ir open, the rest only on pending rows since removed (r16) | r21, r16 |
 
 The planned size was corrected in the specification (Size) to about
 716,000 cells (12 lanes of about 58,000 and 20,000 of the top's own), against
@@ -116,18 +118,15 @@ Open, with their figures in signoff/pending and the runs record:
   with the fitted clock estimate and leaf buffers, tried at the tree and at
   global route in r16c, then through the ECO in r18, whose sign-off run
   was lost with its machine),
-- the lane's port registers against the plan's 30 ps (clock report), fixed
-  in the tree scripts for the lane's next tree,
 - the lane's and the top's router time (2 h 23 min and 2 h 0 min side by
   side in r16); spreading the lane's cells did not shorten it (r17), and
   the top's ECO routed for another 2 h 2 min (r16), which its locking of
   untouched cells is meant to cut,
 - flat timing's hold (-15.1 ps at a resolve input, -6.5 ps on a scan path
   into spine stage 5) and the top's scan shift on r16 (not run),
-- one clean `make -k -j2 signoff` from an empty build: r19 and r20
-  started one, and neither reached a sign-off run inside its session (r20
-  rebuilt both trees with the scan reorder; see its record for how far it
-  got),
+- one clean `make -k -j2 signoff` from an empty build that passes at both
+  levels: r21 signed the lane off from one (runs record r21), and the
+  top's part of that run is in the same record,
 - the lane's size, 2.2 times the plan (r01), which sets the total near
   817,000 placed cells.
 
