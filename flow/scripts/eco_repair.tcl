@@ -24,17 +24,30 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Slew is held 5% under the library's 320 ps: r21's top left its ECO with
+# place6867/Y at 308.4 ps in this extraction, and sign-off read 320.3 ps
+# there. ECO_SLEW_TARGET (ps) sets the level.
+source $::env(FLOW_DIR)/scripts/eco_vt_swap.tcl
+set slew_target 304
+if {[info exists ::env(ECO_SLEW_TARGET)]} {
+    set slew_target $::env(ECO_SLEW_TARGET)
+}
+proc limit_state {target} {
+    set ::setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set ::hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set ::limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set ::slew_drivers [llength [vt_slew_drivers $target]]
+}
+
 # A database that meets setup and hold at both corners, with no slew or
-# capacitance violation, is kept as routed (the fanout count crashes
-# OpenSTA in this session, in CheckFanouts::check). The router's first
-# pass visits every region however small the change: r16's lane swapped one
-# threshold for 2.7 ps it did not need, and the router then stopped at
-# DRT-1231 after 40 minutes.
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "before the ECO: setup $setup_slack ps, hold $hold_slack ps, limit violations $limit_violations"
-if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0} {
+# capacitance violation and no slew over the target, is kept as routed (the
+# fanout count crashes OpenSTA in this session, in CheckFanouts::check). The
+# router's first pass visits every region however small the change: r16's
+# lane swapped one threshold for 2.7 ps it did not need, and the router then
+# stopped at DRT-1231 after 40 minutes.
+limit_state $slew_target
+puts "before the ECO: setup $setup_slack ps, hold $hold_slack ps, limit violations $limit_violations, drivers over $slew_target ps of slew $slew_drivers"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0 && $slew_drivers == 0} {
     puts "timing met: the routed database is kept without change"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -42,41 +55,40 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0} {
 }
 
 # Threshold swaps come first, since they keep the routed wires
-# (flow/scripts/eco_vt_swap.tcl). r20's lane met setup with one swap but
-# needed six hold buffers, and routing their nets again took a pass over the
-# whole lane: 39 minutes, 533 violations left, 470 after the second pass.
-# When the swaps alone meet both checks, the database is written without
-# routing; otherwise they stand and the repair below goes on from them.
-source $::env(FLOW_DIR)/scripts/eco_vt_swap.tcl
-if {$limit_violations == 0} {
-    set swaps 0
-    for {set pass 0} {$pass < 2} {incr pass} {
-        incr swaps [vt_swap_repair setup 3 3 24]
-        incr swaps [vt_swap_repair hold 3 3 24]
+# (flow/scripts/eco_vt_swap.tcl): faster drivers for slew, then setup and
+# hold. r20's lane met setup with one swap but needed six hold buffers, and
+# routing their nets again took a pass over the whole lane: 39 minutes, 533
+# violations left, 470 after the second pass. When the swaps alone meet
+# every check, the database is written without routing; otherwise they
+# stand and the repair below goes on from them.
+set swaps 0
+set slew_left [vt_slew_repair $slew_target 3 24]
+puts "drivers still over $slew_target ps of slew after threshold swaps: [llength $slew_left] $slew_left"
+for {set pass 0} {$pass < 2} {incr pass} {
+    incr swaps [vt_swap_repair setup 3 3 24]
+    incr swaps [vt_swap_repair hold 3 3 24]
+}
+limit_state $slew_target
+puts "after the slew swaps and $swaps timing swaps: setup $setup_slack ps, hold $hold_slack ps, limit violations $limit_violations, drivers over $slew_target ps of slew $slew_drivers, SLVT [format %.1f [vt_slvt_share]]% of cell area"
+# r16's swaps in the global router's incremental mode lost the wires of
+# seven nets; these swaps are made outside it, and a net left without a
+# wire sends the database on to the repair below, which routes it.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        incr unrouted
     }
-    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts "after $swaps threshold swaps: setup $setup_slack ps, hold $hold_slack ps, SLVT [format %.1f [vt_slvt_share]]% of cell area"
-    # r16's swaps in the global router's incremental mode lost the wires of
-    # seven nets; these swaps are made outside it, and a net left without
-    # a wire sends the database on to the repair below, which routes it.
-    set unrouted 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-            incr unrouted
-        }
-    }
-    puts "connected nets without a wire after the swaps: $unrouted"
-    if {$setup_slack >= 0 && $hold_slack >= 0 && $unrouted == 0} {
-        report_worst_slack -max
-        report_worst_slack -min
-        report_tns
-        puts "timing met by threshold swaps: no net is routed again"
-        orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-        orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-        exit 0
-    }
+}
+puts "connected nets without a wire after the swaps: $unrouted"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0 && $slew_drivers == 0 && $unrouted == 0} {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    puts "timing met by threshold swaps: no net is routed again"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit 0
 }
 
 # cells and their connections before the repair
@@ -128,8 +140,8 @@ set_dont_touch [get_cells -of_objects [all_registers -clock_pins]]
 
 # Slew and load limits first, since the extracted wires are longer than
 # placement's estimate (r14: 15 outputs over 320 ps, on long nets to the
-# lanes).
-repair_design -verbose
+# lanes), with the same 5% of margin on slew as the swaps above.
+repair_design -verbose -slew_margin 5
 repair_timing -setup -setup_margin 3 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 unset_dont_touch [get_cells -of_objects [all_registers -clock_pins]]
 

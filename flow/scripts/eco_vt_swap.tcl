@@ -204,3 +204,78 @@ proc vt_swap_repair {check margin other_margin slvt_cap {rounds 4} {tries 8}} {
     }
     return $kept
 }
+
+# Driver cells of the nets on which some standard-cell pin's slew exceeds
+# target (ps), worst first, as {cell slew} pairs; pins of hardened blocks
+# are judged by their own views' limits and left out.
+proc vt_slew_drivers {target} {
+    set worst [dict create]
+    foreach cell [get_cells *] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects $cell] {
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $target} continue
+            if {[get_property $pin direction] eq "output"} {
+                set driver $cell
+            } else {
+                set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+                if {[llength $drivers] != 1} continue
+                set driver [get_cells -of_objects [lindex $drivers 0]]
+                # A hardened block's output is judged by its own view and
+                # repaired, where it breaks that, by repair_design.
+                if {[[[sta::sta_to_db_inst $driver] getMaster] isBlock]} continue
+            }
+            set name [get_full_name $driver]
+            if {![dict exists $worst $name] || [lindex [dict get $worst $name] 1] < $slew} {
+                dict set worst $name [list $driver $slew]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 1 [dict values $worst]]
+}
+
+# Worst slew over the pins of the nets that a cell drives
+proc vt_driven_slew {cell} {
+    set worst 0
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+            set slew [get_property $load slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+
+# Faster flavours for the drivers of nets whose slew exceeds target, while
+# hold keeps hold_margin through the cell. Returns the drivers still above
+# target.
+proc vt_slew_repair {target hold_margin slvt_cap} {
+    set left {}
+    foreach entry [vt_slew_drivers $target] {
+        set cell [lindex $entry 0]
+        set slew [vt_driven_slew $cell]
+        while {$slew > $target} {
+            if {[vt_swappable [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]] eq "NULL"} break
+            set next [vt_next_cell $cell faster]
+            if {$next eq ""} break
+            if {[string match *_SL [get_name $next]] && [vt_slvt_share] >= $slvt_cap} break
+            set old [lindex [get_lib_cells -quiet */[get_property $cell ref_name]] 0]
+            replace_cell $cell $next
+            set new_slew [vt_driven_slew $cell]
+            if {$new_slew >= $slew || [vt_output_slack $cell slack_min] < $hold_margin} {
+                replace_cell $cell $old
+                break
+            }
+            puts [format "slew swap: %s %s -> %s, %.1f -> %.1f ps" [get_full_name $cell] \
+                [get_name $old] [get_name $next] $slew $new_slew]
+            set slew $new_slew
+        }
+        if {$slew > $target} {
+            lappend left [get_full_name $cell]
+        }
+    }
+    return $left
+}
