@@ -235,11 +235,12 @@ proc vt_slew_drivers {target} {
     return [lsort -real -decreasing -index 1 [dict values $worst]]
 }
 
-# Worst slew over the pins of the nets that a cell drives
+# Worst slew over the standard-cell pins of the nets that a cell drives
 proc vt_driven_slew {cell} {
     set worst 0
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
         foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+            if {[[[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster] isBlock]} continue
             set slew [get_property $load slew_max]
             if {$slew ne "" && $slew > $worst} {
                 set worst $slew
