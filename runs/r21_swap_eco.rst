@@ -200,3 +200,112 @@ Both ran in ``make signoff`` on the final netlist and SPEF and passed:
 Every port group's registers lie within 21.3 ps of the mean (worst: the
 tex_ registers at FF), against the plan's 30 ps; r16's lane tree had them
 at 34.8 ps, before flow/scripts/port_clock_balance.tcl.
+
+Top routing
+-----------
+
+``do-route`` from the top's tree, 7 threads, beside the lane's router:
+
+.. code-block:: text
+
+   pass   violations   wall
+   0       8,669       0:14:26
+   1       1,128       0:17:38
+   2         673       0:06:23
+   3          21       0:04:02
+   4           0       0:02:55
+   5_2_route step      0:48:04    peak 14.8 GB (r20: 2 h 9 min on the earlier machine)
+
+455,456 um of routed wire.
+
+Top final stage
+---------------
+
+The top's ECO read the routed lane's views (``LANE_VIEW_STAGE=6_final``)
+and the top's extraction for each corner:
+
+.. code-block:: text
+
+   before the ECO: setup 10.262790658340572 ps, hold -12.43710694960585 ps, limit violations 1
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 54 hold buffers.
+   hold window round 0: 3 endpoints short of 3 ps, 0 buffers
+   cells changed: 167, cells near them: 2061
+   nets routed again: 2933
+
+The one slew violation sent it past the threshold swaps (which at this
+commit ran only with no limit violation) to the resizer: repair_design
+mended the net, and 54 hold buffers took hold to +1.88 ps with setup
++6.40 ps before routing. The router cleared the 2,933 nets in 2,956, 346,
+244, 1 and 0 violations (15, 15, 4, 3 and 0.5 min); the ECO stage took
+41 min in all. The flow's final report, which reads the SPEF once, gave
+setup +5.99 ps and hold -3.89 ps at ``rsv_data[97]``.
+
+The top's sign-off run, stopped for memory
+------------------------------------------
+
+``signoff run --record -j 8 -D variant=r21 -D lane_variant=r21
+signoff/astc_encoder.toml`` started at 02:23 beside the top's scan shift
+simulation (vvp, 5 GB). At 02:31 the kernel killed the run's own process
+for memory (python3 at 14 GB of resident memory, with its checks' tools
+beside it on the 47 GB machine), and make recorded signoff-top as killed.
+What had reported by then:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 46 s
+   PASS  bench        14 of 14 items passed, 116 s
+   FAIL  electrical   11 of 13 items passed, 134 s
+           fail slew/func/SS: 1 pins over; worst place6867/Y 0.3203 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst place6867/Y 0.3203 ns (at most 0.32)
+   FAIL  slack        42 of 43 items passed, 135 s
+           fail pending/*: nothing fails under the pending row astc_encoder:slack: remove the row
+   PASS  power        3 of 3 items passed, 212 s
+   FAIL  clocks       10 of 11 items passed, 361 s
+           fail pending/*: nothing fails under the pending row astc_encoder:clocks: remove the row
+   PASS  gatesim      22 of 22 items passed, 362 s
+   PASS  coverage     26 of 26 items passed, 382 s
+
+Setup and hold now pass at the top at every corner in both modes, the
+resolve inputs' window among them, and so do the clock checks (clock slew,
+port skew): both pending rows are removed. The flow's final report read
+-3.89 ps of hold because it reads one SPEF for both corners; the ECO stage,
+which reads it for each, had +1.88 ps. The one miss is slew at
+``place6867/Y``, 0.3 ps over the library's 320 ps, where the flow's
+extraction read 308.4 ps.
+
+The top's scan shift simulation, which ran beside it on the same final
+netlists, passed on the reordered chains:
+
+.. code-block:: text
+
+   Chains: 24, scan flops: 95714, chained: 95714
+   SCAN SHIFT PASS: 24 chains, longest 3989
+   reset: rsv_ready = 0, blk_valid = 0, 4 cycles after release
+   scan_shift astc_encoder: PASS
+
+A second ECO round (r21e)
+-------------------------
+
+The ECO stage now keeps slew 5% under the library's limit: the drivers of
+nets whose standard-cell pins exceed 304 ps take faster flavours first,
+and the resizer's repair_design, where swaps fall short, has a 5% slew
+margin (``da82305``). Run by hand on a copy of r21's final top (variant
+``r21e``: the ECO stage, the final report and the GDS, with r21's lane):
+
+.. code-block:: text
+
+   before the ECO: setup 6.726841333082955 ps, hold 0.4543587746433734 ps, limit violations 1, drivers over 304 ps of slew 2
+   slew swap: place6867 BUFx3_ASAP7_75t_R -> BUFx3_ASAP7_75t_L, 424.1 -> 378.4 ps
+   slew swap: place6867 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL, 378.4 -> 353.4 ps
+   slew swap: place6869 BUFx3_ASAP7_75t_R -> BUFx3_ASAP7_75t_L, 413.5 -> 368.1 ps
+   slew swap: place6869 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL, 368.1 -> 343.2 ps
+   after the slew swaps and 0 timing swaps: setup 6.726841333082955 ps, hold 0.4543587746433734 ps, limit violations 0, drivers over 304 ps of slew 0, SLVT 6.3% of cell area
+   connected nets without a wire after the swaps: 0
+   timing met by threshold swaps: no net is routed again
+
+The slews in the swap lines are the worst on each net and include a lane
+input, which the lane's view judges; the count that decides ("drivers over
+304 ps") takes the standard-cell pins alone, and fell to 0 after the first
+swap of each. The swap loop now judges a net by its standard-cell pins too
+(``a7415d9``), so the second swap of each buffer would not be made.
