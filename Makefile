@@ -73,11 +73,14 @@ ci: check-lane-floorplan early-lane early-top bench model-test xcheck
 # It takes hours and runs outside CI.
 SIGNOFF_RUN = $(SIGNOFF) run --record
 # The lane's sign-off run overlaps the top's router (7 threads), so it
-# keeps to 6 cores. The top's run starts once the lane's has ended and
-# the top is routed, beside at most one single-threaded post-layout script
-# (make -j2), so it takes 12: its drc check alone took 8,388 s on 7 (r17).
+# keeps to 6 cores. With the top's run on 6 cores and flat timing (5.5 GB)
+# beside it, the machine used up to 39.6 of its 47 GB (r21e); on 8, beside
+# the top's scan shift simulation (5 GB), it was killed for memory (r21). So the
+# top's sign-off, post-layout scripts and hand-off views, each several GB,
+# take turns under one lock, in whatever order make -j2 starts them.
 LANE_SIGNOFF_CORES ?= 6
-TOP_SIGNOFF_CORES ?= 12
+TOP_SIGNOFF_CORES ?= 6
+TOP_TURN = flock $(FLOW_PROJECT)/build/.top_turn.lock
 
 signoff: signoff-lane signoff-top postlayout-lane postlayout-top lane-handoff top-handoff
 
@@ -92,12 +95,12 @@ postlayout-lane: | $(LANE_RESULTS)/6_final.gds
 # overlaps the top's own routing. A lane that fails leaves the top unjudged
 # (make -k goes on with the rest).
 signoff-top: | signoff-lane $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_LIBS)
-	$(SIGNOFF_RUN) -j $(TOP_SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) -D lane_variant=$(LANE_VARIANT) signoff/astc_encoder.toml --out build/signoff/astc_encoder
+	$(TOP_TURN) $(SIGNOFF_RUN) -j $(TOP_SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) -D lane_variant=$(LANE_VARIANT) signoff/astc_encoder.toml --out build/signoff/astc_encoder
 
 postlayout-top: | $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_LIBS)
-	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) scripts/scan_shift.sh astc_encoder
-	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) scripts/flat_timing.sh
-	CLOCK_DESIGN=astc_encoder FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
+	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) $(TOP_TURN) scripts/scan_shift.sh astc_encoder
+	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) $(TOP_TURN) scripts/flat_timing.sh
+	CLOCK_DESIGN=astc_encoder FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) $(TOP_TURN) openroad -exit -no_init scripts/clock_report.tcl
 
 # timing and IR summary of the sign-off runs, named as in the runs record
 summary:

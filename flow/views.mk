@@ -51,7 +51,7 @@ TOP_HANDOFF_INPUTS = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
 	$(FLOW_PROJECT)/constraints/astc_encoder.func.sdc $(FLOW_PROJECT)/constraints/astc_encoder.shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),$(LANE_RESULTS)/astc_lane_$(corner).lib) \
 	$(HANDOFF_SCRIPT)
-TOP_HANDOFF_RUN = $(ORFS_TOP_FINAL) run RUN_SCRIPT=$(HANDOFF_SCRIPT) HANDOFF_DIR=$(TOP_HANDOFF)
+TOP_HANDOFF_RUN = $(TOP_TURN) $(ORFS_TOP_FINAL) run RUN_SCRIPT=$(HANDOFF_SCRIPT) HANDOFF_DIR=$(TOP_HANDOFF)
 
 top-handoff: $(addprefix $(TOP_HANDOFF)/astc_encoder, .gds .lef .v .pg.v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
