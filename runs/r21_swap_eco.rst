@@ -198,7 +198,7 @@ Both ran in ``make signoff`` on the final netlist and SPEF and passed:
    clock_report astc_lane: PASS
 
 Every port group's registers lie within 21.3 ps of the mean (worst: the
-tex_ registers at FF), against the plan's 30 ps; r16's lane tree had them
+``tex_`` registers at FF), against the plan's 30 ps; r16's lane tree had them
 at 34.8 ps, before flow/scripts/port_clock_balance.tcl.
 
 Top routing
@@ -309,3 +309,156 @@ input, which the lane's view judges; the count that decides ("drivers over
 304 ps") takes the standard-cell pins alone, and fell to 0 after the first
 swap of each. The swap loop now judges a net by its standard-cell pins too
 (``a7415d9``), so the second swap of each buffer would not be made.
+
+The r21e final report, from its own extraction, read setup +6.73 ps.
+
+Top sign-off (r21e)
+-------------------
+
+``signoff run --record -j 6 -D variant=r21e -D lane_variant=r21
+signoff/astc_encoder.toml``, 02:51 to 04:12, by hand with nothing else
+running but the top's clock report and flat timing (below); the machine's
+memory in use peaked at 39.6 GB at 02:57, in the checks' first minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 149 s
+   PASS  slack        42 of 42 items passed, 150 s
+   PASS  clocks       10 of 10 items passed, 466 s
+   PASS  gatesim      22 of 22 items passed, 572 s
+   PASS  macros       15 of 15 items passed, 591 s
+   PASS  lvs          7 of 7 items passed, 725 s
+   PASS  ir           2 of 2 items passed, 809 s
+   PASS  routing      6 of 6 items passed, 933 s
+   PASS  rtl          7 of 7 items passed, 939 s
+   PASS  mutants      2 of 2 items passed, 1723 s
+   PASS  drc          3 of 3 items passed, 4850 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS astc_encoder: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is signed off by the sign-off command for the first time, on r21's
+lane.
+
+=====================================  ====================  =====================
+figure (sign-off)                      r16                   r21e
+=====================================  ====================  =====================
+setup, SS                              met                   +5.5 ps (``rsv_data[99]``)
+hold, FF                               -14.1 ps, 46 missed   +0.45 ps (lane 11 to spine 5)
+hold, TT                               -4.5 ps               +6.3 ps
+hold, SS                               -2.4 ps               +7.3 ps
+slew, SS                                                     303.6 ps (``place6862/Y``), limit 320
+clock slew, TT                         97.7 ps               51.8 ps, limit 60
+port skew, SS                          47.3 ps               41.8 ps, limit 44.45
+IR drop VDD / VSS                      1.64% / 3.51%         1.74% / 1.63%, limit 2.5%
+power (workload, TT)                   172 mW                171.4 mW (157.0 in the SRAMs)
+top's own cells                        40,860 without fill   31,356 placed (sign-off's count)
+utilization                            -                     70.3%
+SLVT, cell area                        5.4%                  6.3% (the ECO stage's count)
+routed wire                            450,971 um            455,507 um
+drc windows                            546                   546 (4,850 s)
+=====================================  ====================  =====================
+
+With twelve lanes of 60,034 placed cells, the macro holds 751,764 placed
+cells. doc/signoff.rst is generated from these two runs (``make summary
+LANE_RUN=r21 TOP_RUN=r21e``).
+
+Top post-layout scripts
+-----------------------
+
+The clock report, run by hand on r21e (make had stopped the top's
+post-layout recipe at flat timing):
+
+.. code-block:: text
+
+   insertion corner registers   min_ps  mean_ps   max_ps  skew_ps
+   insertion slow       6460    586.8    607.1    648.9     62.1
+   insertion fast       6460    356.0    374.8    415.0     58.9
+   rsv_      slow        132    -18.7     30.0  u_rsv_port.beat_data[66]$_DFF_P_
+   clock_report astc_encoder: PASS
+
+Every port group lies within 18.7 ps of the mean (r16: resolve registers
+47.3 ps before it), so the clock report's pending row is removed.
+
+Flat timing (scripts/flat_timing.sh, both final netlists and SPEFs), on r21
+in ``make signoff`` and again by hand on r21e, gave the same figures:
+
+.. code-block:: text
+
+   func   slow  setup        13.1  gen_lanes[5].u_lane/u_axis.multiplier[131]$_DFF_P_/D
+   func   slow  hold         -0.4  gen_spine[4].u_stage.data_b[8]$_DFF_P_/D
+   func   fast  hold         -5.0  gen_spine[5].u_stage.error_a[14]$_DFF_P_/D
+   flat_timing: FAIL
+
+The five worst hold paths at FF all run from a lane's output register into
+a spine stage (``gen_lanes[10].u_lane/res_error[14]`` to
+``gen_spine[5].u_stage.error_a[14]`` at -5.0 ps, then -4.6, -4.2, -3.7 and
+-3.6 ps). Through the lane's timing views the top's sign-off reads these
+paths at +0.45 ps or more, so flat timing reads them at least 5 ps worse,
+as ``signoff help closing`` notes for ASAP7 blocks (4 to 6 ps worse flat than alone). The top keeps 3
+ps of hold margin in its ECO and 5 ps at global route over the lane's
+views; the paths from lane outputs need about 8. r16's flat misses (-15.1
+ps at a resolve input, -6.5 ps on a scan path into spine stage 5) are not
+among the five worst. The row under flat_timing in signoff/pending now
+gives these figures.
+
+Time of the build
+-----------------
+
+From the empty build folder at 23:50 to the top's sign-off verdict at
+04:12, counting the 20 minutes between the killed run and the second ECO
+round:
+
+.. code-block:: text
+
+   23:50  make -k -j2 signoff FLOW_VARIANT=r21
+   00:17  lane at global route (27 min); 00:37 top at global route
+   01:10  lane routed (53 min); 01:19 lane's GDS and views
+   01:21  lane sign-off, 01:37 SIGNOFF PASS (16 min on 6 cores)
+   01:26  top routed (48 min); 01:36 to 02:17 top ECO with routing
+   02:23  top sign-off, killed for memory at 02:31
+   02:42  second ECO round (r21e), 2 swaps, final report and GDS by 02:50
+   02:51  top sign-off, 04:12 SIGNOFF PASS (81 min on 6 cores, drc 4,850 s)
+
+Without the killed run and with the slew margin in the first ECO, the same
+build would reach both verdicts in about 4 h; the top's ECO with its
+routing (41 min) and its sign-off (81 min) are the longest parts after the
+routers.
+
+.. code-block:: text
+
+   level          run    step                        wall  peak GB
+   astc_lane      r21    1_2_yosys                0:02:37      0.6
+   astc_lane      r21    3_3_place_gp             0:03:35      1.5
+   astc_lane      r21    4_1_cts                  0:04:35      1.7
+   astc_lane      r21    5_1_grt                  0:09:31      2.4
+   astc_lane      r21    5_2_route                0:53:19     19.5
+   astc_lane      r21    6_report                 0:03:14      2.4
+   astc_lane      r21    total                    1:23:18     19.5
+   astc_encoder   r21    1_2_yosys                0:00:32      0.5
+   astc_encoder   r21    3_3_place_gp             0:15:40      2.2
+   astc_encoder   r21    4_1_cts                  0:03:02      1.4
+   astc_encoder   r21    5_1_grt                  0:08:17      3.0
+   astc_encoder   r21    5_2_route                0:48:04     14.8
+   astc_encoder   r21    6_report                 0:05:23      4.2
+   astc_encoder   r21    total                    1:27:19     14.8
+
+(``scripts/stage_times.py``; the ECO stages run through the flow's generic
+``run`` target, which does not time them.)
+
+.. image:: pictures/astc_encoder_final_r21.png
+
+What was not run
+----------------
+
+- The top's hand-off views in build/handoff/ were written by ``make
+  signoff`` from r21's final database, before the second ECO round; they
+  were not written again from r21e, which differs by two threshold swaps.
+- ``make signoff`` itself did not end in two verdicts: its top sign-off was
+  killed, and the second ECO round, the top's sign-off, clock report and
+  flat timing on r21e were run by hand. The Makefile now keeps the top's
+  sign-off to 6 cores and lets the top's sign-off, post-layout scripts and
+  hand-off views take turns under a lock (``8595839``), which no run has
+  used yet.
+- The tree step's reading of the constraints after the port registers'
+  padding (``fc061ca``) reached the top's tree in this run but not the
+  lane's.

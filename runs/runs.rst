@@ -225,6 +225,15 @@ WNS and TNS are setup figures in ps.
      - 0
      - 0 after 5 router passes (53 min); drc and lvs pass
      - 8,405 cell area in 14,330 die; 60,034 placed cells
+   * - :doc:`r21_swap_eco`
+     - astc_encoder
+     - clean build to its ECO (54 hold buffers, routed in 41 min); sign-off killed for memory; second ECO round r21e (two slew swaps, nothing routed); SIGNOFF PASS, 29 checks (r21e)
+     - +0.36 (global route), +10.26 before the ECO, +6.40 after it; +5.5 at SS (sign-off)
+     - 0
+     - -2.51 (global route), -12.44 before the ECO, +1.88 after it; +0.45 at FF (sign-off); flat timing -5.0 at FF
+     - 0
+     - 0 after 5 router passes (48 min) and after the ECO's 5; drc (546 windows) and lvs pass
+     - 31,356 placed cells of its own, 70.3% utilization; 751,764 with the lanes
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)

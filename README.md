@@ -8,7 +8,7 @@ probe ranks a shortlist of candidate encodings, twelve hardened candidate
 lanes try them on a shared texel stream, and the top packs the least-error
 candidate. It is built as a hard macro in ASAP7 at 1.125 GHz (889 ps).
 
-![Top level after its final stage (r16): twelve lanes in two rows around the spine](runs/pictures/astc_encoder_final_r16.png)
+![Top level after its final stage (r21e): twelve lanes in two rows around the spine](runs/pictures/astc_encoder_final_r21.png)
 
 The specification is in [doc/](doc/plan.rst): the plan with floorplan and
 clocking, the [interface](doc/interface.rst), the bit-exact
@@ -20,84 +20,70 @@ clocking, the [interface](doc/interface.rst), the bit-exact
 
 ## Status
 
-The design is **not signed off**: the lane is, the top is not. The RTL is frozen at commit `c506214`:
-the last change kept `blk_ready` off the output buffer's clock gates, after
-the top's first trunk clock tree showed it failing setup there (r11). The
-reference model and both testbenches pass, with mutants and coverage passing
-at both levels; coverage has run in CI since the freeze.
+Both levels are **signed off** by the sign-off command: the lane from a
+clean build (r21) and the top from a second ECO round on that build's
+final database (r21e), with r21's lane in it. The assembled macro is **not
+yet closed**: the project's own flat timing across the hierarchy misses
+hold by 5.0 ps at FF on paths from lane outputs into the spine, and the
+one `make signoff` from a clean checkout has not yet run through on its
+own. The RTL is frozen at commit `c506214`: the last change kept
+`blk_ready` off the output buffer's clock gates, after the top's first
+trunk clock tree showed it failing setup there (r11). The reference model
+and both testbenches pass, with mutants and coverage passing at both
+levels; coverage has run in CI since the freeze.
 
-Both levels were taken through the flow again from fresh syntheses in r16,
-side by side: the top placed against the placed lane's views, built its
-tree against the lane tree's, and routed while the lane routed.
+r21 (runs record r21) is `make -k -j2 signoff FLOW_VARIANT=r21` from an
+empty build folder, started on commit `f15f518`, with the ECO commits
+`2ac8567` and `fe8eec3` and the tree commit `fc061ca` in place before the
+steps that read them. Each level's scan chains are reordered by clock-tree
+leaf after its tree (r20), and the final stage's ECO now swaps thresholds
+first, which keeps every routed wire.
 
-The lane is **signed off** from a clean build: SIGNOFF PASS with 27
-checks passed (r21, commit `f15f518` with the ECO commits `2ac8567` and
-`fe8eec3`), with setup +12.6 ps at SS, hold +5.4 ps at FF, the `rtl`
-check, drc and lvs passing. Its final stage met both checks with two
-threshold swaps, which keep every routed wire, so nothing was routed
-again; its own post-layout scripts pass (scan shift of both reordered
-chains, and the clock report with every port group within 21.3 ps of the
-mean against the plan's 30 ps).
+The lane is **signed off**: SIGNOFF PASS with 27 checks passed (r21),
+with setup +12.6 ps at SS, hold +5.4 ps at FF, the `rtl` check, drc and
+lvs passing. Its final stage met both checks with two threshold swaps, so
+nothing was routed again; its own post-layout scripts pass (scan shift of
+both reordered chains, and the clock report with every port group within
+21.3 ps of the mean against the plan's 30 ps).
 
-The top has been through its final stage with the routed lane's views and
-a whole sign-off run (r16, runs record r17). Its ECO swapped 7 thresholds
-and added 36 hold buffers, and the router cleared its changes in five
-passes. Setup then passes at every corner in both modes; equiv, gatesim,
-power, electrical, macros, routing, rtl and lvs pass at the top for the
-first time. It fails on three counts: hold misses by 14.1 ps at FF at 46
-endpoints, the worst at the resolve port's inputs, whose window is too
-narrow for both checks on this tree; clocks, with 97.7 ps of clock slew at
-TT at four scan hand-off registers that the tree builder hung on upper
-tree nets, and one resolve register 47.3 ps before the mean; and VSS
-dropped 3.51% against the top's 2.5% (VDD 1.64%). The ground bumps had
-missed their M8 straps by 0.34 um; with the bump rows moved over them, the
-drop check alone on r16 passes (VDD 1.64%, VSS 1.71%, runs record r18).
-The tree scripts now give such registers a leaf buffer, estimate the clock
-wires with a capacitance fitted to extraction (the top's estimate was 82
-ps late at SS), give the resolve and block ports' registers a branch of
-their own and pad narrow hold windows in SLVT. r18 took them through the
-ECO (setup +10.85 ps, hold +3.0 ps in the flow's own extraction), and its
-sign-off run was cut off with its machine before any check reported, so
-the resolve window is open until a sign-off run reads it.
-Every miss is listed with its figure and cause in signoff/pending.
-
-A second clean build (r20, runs record r20) reorders each level's scan
-chains by clock-tree leaf after its tree (flow/scripts/scan_reorder.tcl),
-since the location stitch before the tree left most scan links between
-flops on different leaves, where they need hold buffers. Hold buffers at
-the lane's tree fell from 5,333 to 1,300 (61,371 instances against
-65,405), and at the top's from 3,952 to 2,744. The lane's router then
-took 2 h 10 min in five passes (r16: 2 h 23 min in seven), and the top's
-2 h 9 min in five beside it. The lane's final stage then needed six hold
-buffers and one threshold swap, and routing them again took a whole pass
-over the lane (39 min), so r20 did not reach its views or a sign-off run
-in its session. The top's
-resolve inputs still miss hold at global route (-8.48 ps), as in r19.
+The top is **signed off**: SIGNOFF PASS with 29 checks passed (r21e,
+81 min on 6 cores), with setup +5.5 ps at SS and hold +0.45 ps at FF, the
+resolve inputs' window met at every corner, clock slew 51.8 ps at TT,
+port skew 41.8 ps against 44.45, drop 1.74% on VDD and 1.63% on VSS
+against 2.5%, drc on 546 windows and lvs passing. r21's own top sign-off
+run failed slew by 0.3 ps at one buffer and was then killed for memory;
+the ECO stage now keeps slew 5% under the limit, and the second ECO round
+(r21e) mended it with two threshold swaps, again with nothing routed. The
+top's scan shift (24 reordered chains, 95,714 flops) and its clock report
+(port registers within 18.7 ps of the mean) pass. Flat timing meets setup
+(+13.1 ps) and misses hold at 5 lane-to-spine paths or more (-5.0 ps at
+FF, -0.4 ps at SS), which read at least 5 ps worse flat than through the
+lane's timing views; that row stays in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, lane, SS, 5% OCV | 889 ps | +12.6 ps, extracted (sign-off) | r21 |
 | hold, lane | 0 ps | +5.4 ps (sign-off, FF) | r21 |
-| clock, top, SS, 5% OCV | 889 ps | met in both modes at every corner, extracted (sign-off) | r16 |
-| hold, top | 0 ps | -14.1 ps at FF at 46 endpoints, the worst at resolve inputs; -4.5 ps at TT at 2, -2.4 ps at SS at one scan input (sign-off, after the ECO) | r16 |
+| clock, top, SS, 5% OCV | 889 ps | +5.5 ps at SS (a resolve input), met in both modes at every corner, extracted (sign-off) | r21e |
+| hold, top | 0 ps | +0.45 ps at FF (lane 11 to spine stage 5), +6.3 ps at TT, +7.3 ps at SS, in both modes (sign-off) | r21e |
 | clock insertion and skew, lane | port registers within 30 ps of the mean | 312.8 ps mean at SS, 41.3 ps skew; port registers within 21.3 ps of the mean (clock report PASS) | r21 |
-| clock insertion and skew, top | port registers within 30 ps of the mean | 606.0 ps mean at SS, 87.4 ps skew; resolve registers up to 47.3 ps before the mean (clock report FAIL) | r16 |
+| clock insertion and skew, top | port registers within 30 ps of the mean | 607.1 ps mean at SS, 62.1 ps skew; port registers within 18.7 ps of the mean (clock report PASS); sign-off port skew 41.8 ps against 44.45, clock slew 51.8 ps at TT | r21e |
 | routing, lane | no overflow, no DRC | 0 overflow, 0 router violations after 5 passes, nothing routed again in the ECO, no open net (sign-off routing and lvs) | r21 |
-| routing, top | no overflow, no DRC | 0 overflow, 0 router violations after 5 passes and after the ECO's 5; sign-off routing and lvs pass | r16 |
+| routing, top | no overflow, no DRC | 0 overflow, 0 router violations after 5 passes and after the ECO's 5; sign-off routing and lvs pass | r21, r21e |
 | scan shift, lane | every chain shifts, then a functional reset | 2 chains of 3,719 flops, reordered by clock leaf, 0 mismatches (`scripts/scan_shift.sh`) | r21 |
-| scan shift, top | every chain shifts, then a functional reset | 24 chains of 3,995 or 3,996 flops (95,890), 0 mismatches, ports low after reset | r14 |
+| scan shift, top | every chain shifts, then a functional reset | 24 chains of 3,988 or 3,989 flops (95,714), reordered by clock leaf, 0 mismatches, ports low after reset | r21 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
-| mutants | 85% of 30 and 70% of 20 at each level | pass at both levels (lane r16) | signoff `mutants` |
-| coverage | 90% of lines and branches | pass at both levels (lane r16), with exclusions and reasons in signoff/ | signoff `coverage` |
+| mutants | 85% of 30 and 70% of 20 at each level | pass at both levels (lane r21, top r21e) | signoff `mutants` |
+| coverage | 90% of lines and branches | pass at both levels (lane r21, top r21e), with exclusions and reasons in signoff/ | signoff `coverage` |
 | lane count | 12 to 16 | 12 | r01 |
-| cells | about 327,000 placed (716,000 as corrected in the specification) | lane 57,712 synthesized and 60,034 placed (r21; 64,702 in r16); top 40,860 without fill, with 12 lanes and 5 SRAMs (r16); 817,284 placed in all (r16) | r21, r16 |
+| cells | about 327,000 placed (716,000 as corrected in the specification) | lane 57,712 synthesized and 60,034 placed; top 31,356 placed of its own, with 12 lanes and 5 SRAMs; 751,764 placed in all (sign-off's counts) | r21, r21e |
 | lane outline | 2:3 at 58%, at most 14,700 um2 | 146.61 x 97.74 um (14,330 um2), 58.1% at the start, 61.2% after routing | r21 |
 | channels | at most 12 um | 4 um with hard blockages | r08 |
-| SLVT share | at most 25% per level | lane 14.8% of cell area (r21, the ECO stage's count); top 5.4% (r16); final databases | r21, r16 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.425% with the workload's 10.43 mW (r21); top VSS 3.51% (FAIL) and VDD 1.64% with the workload's 172 mW (r16); with the bumps over their straps VSS 1.71%, VDD 1.64% (drop check alone on r16, commit `bb295a6`) | r21, r16 |
-| flat timing | met across the hierarchy | setup +5.6 ps at SS (inside lane 5); hold -15.1 ps at FF (resolve input) and -6.5 ps at SS (a scan path into spine stage 5), `scripts/flat_timing.sh` FAIL | r16 with r16n |
-| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks, from a clean build (r21); top: drc (546 windows) and lvs pass, 19 checks pass, SIGNOFF FAIL: slack, clocks and ir open, the rest only on pending rows since removed (r16) | r21, r16 |
+| SLVT share | at most 25% per level | lane 14.8%, top 6.3% of cell area (the ECO stage's count on each final database) | r21, r21e |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.425% with the workload's 10.43 mW; top VDD 1.74%, VSS 1.63% with the workload's 171.4 mW (157.0 mW in the SRAMs) | r21, r21e |
+| flat timing | met across the hierarchy | setup +13.1 ps at SS (inside lane 5); hold -5.0 ps at FF and -0.4 ps at SS on paths from lane outputs into spine stages, `scripts/flat_timing.sh` FAIL | r21e with r21 |
+| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks, from a clean build (r21); top: SIGNOFF PASS, 29 checks, drc on 546 windows and lvs pass, after a second ECO round by hand (r21e) | r21, r21e |
 
 The planned size was corrected in the specification (Size) to about
 716,000 cells (12 lanes of about 58,000 and 20,000 of the top's own), against
@@ -108,27 +94,29 @@ carries this README. The flow runs name their commits in their records.
 Closed: specification with its design review, model with a decoder check of
 every packed block, RTL of both levels (frozen), testbenches passing on the
 RTL, mutants and coverage of both levels, constraints by mode, floorplan,
-power grid, scan stitching and clock tree scripts, both levels to GDS,
-hand-off views (`make lane-handoff top-handoff`), the sign-off summary
-(`make summary LANE_RUN=r16n TOP_RUN=r16`, doc/signoff.rst), the project's own checks each seen to
+power grid, scan stitching, reordering and clock tree scripts, both levels
+to GDS, SIGNOFF PASS at both levels (lane r21, top r21e), both levels'
+scan shift and clock reports, hand-off views (`make lane-handoff
+top-handoff`), the sign-off summary (`make summary LANE_RUN=r21
+TOP_RUN=r21e`, doc/signoff.rst), the project's own checks each seen to
 fail on a bad input, and CI with its checks side by side.
 
 Open, with their figures in signoff/pending and the runs record:
-- the top's hold at the resolve port's inputs and its clock checks (a tree
-  with the fitted clock estimate and leaf buffers, tried at the tree and at
-  global route in r16c, then through the ECO in r18, whose sign-off run
-  was lost with its machine),
-- the lane's and the top's router time (2 h 23 min and 2 h 0 min side by
-  side in r16); spreading the lane's cells did not shorten it (r17), and
-  the top's ECO routed for another 2 h 2 min (r16), which its locking of
-  untouched cells is meant to cut,
-- flat timing's hold (-15.1 ps at a resolve input, -6.5 ps on a scan path
-  into spine stage 5) and the top's scan shift on r16 (not run),
-- one clean `make -k -j2 signoff` from an empty build that passes at both
-  levels: r21 signed the lane off from one (runs record r21), and the
-  top's part of that run is in the same record,
+- flat timing's hold on paths from lane outputs into the spine (-5.0 ps at
+  FF, -0.4 ps at SS, r21e with r21): they read at least 5 ps worse flat
+  than through the lane's views, so the top needs about 8 ps of hold
+  margin on them where it keeps 3 in its ECO,
+- one clean `make -k -j2 signoff` that ends in both verdicts on its own:
+  r21's top sign-off was killed for memory and failed slew by 0.3 ps, and
+  the fixes (a 5% slew margin in the ECO, the top's sign-off on 6 cores
+  with its post-layout scripts taking turns under a lock) have not yet run
+  in a whole build; r21 with r21e took about 4 h 20 min from the empty
+  folder to the top's verdict,
+- the top's hand-off views from r21e (build/handoff/ holds r21's, before
+  the second ECO round's two threshold swaps),
+- release 1.0 from that clean build,
 - the lane's size, 2.2 times the plan (r01), which sets the total near
-  817,000 placed cells.
+  752,000 placed cells.
 
 ## Tools
 
