@@ -450,9 +450,11 @@ routers.
 What was not run
 ----------------
 
-- The top's hand-off views in build/handoff/ were written by ``make
-  signoff`` from r21's final database, before the second ECO round; they
-  were not written again from r21e, which differs by two threshold swaps.
+- ``make signoff`` wrote the top's hand-off views from r21's final
+  database, before the second ECO round. ``make top-handoff
+  FLOW_VARIANT=r21e LANE_VARIANT=r21`` then wrote them again from r21e
+  (04:16 to 04:18; its GDS is r21e's byte for byte). No check reads them
+  beyond their own writing.
 - ``make signoff`` itself did not end in two verdicts: its top sign-off was
   killed, and the second ECO round, the top's sign-off, clock report and
   flat timing on r21e were run by hand. The Makefile now keeps the top's

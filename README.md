@@ -112,8 +112,6 @@ Open, with their figures in signoff/pending and the runs record:
   with its post-layout scripts taking turns under a lock) have not yet run
   in a whole build; r21 with r21e took about 4 h 20 min from the empty
   folder to the top's verdict,
-- the top's hand-off views from r21e (build/handoff/ holds r21's, before
-  the second ECO round's two threshold swaps),
 - release 1.0 from that clean build,
 - the lane's size, 2.2 times the plan (r01), which sets the total near
   752,000 placed cells.
