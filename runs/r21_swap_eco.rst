@@ -403,10 +403,11 @@ gives these figures.
 
 In the flat path at FF the launching lane's clock runs 166 ps inside the
 lane (from ``clk_lanes_5/Y`` at 177.4 ps to the register's clock pin at
-344.1 ps), all under the constraints' 5% early derate, before 57.6 ps of
-clock-to-output and the lane's output buffer. The lane's fast timing view
-was not compared with this path, so whether its clock-to-output arc
-carries that derate, and so accounts for the 5 ps, is not known yet.
+344.1 ps), all under the constraints' 5% early derate, before 57.6 ps
+through the register, an inverter and the lane's output buffer. The
+lane's fast timing view was not compared with this path, so whether its
+clock-to-output arc carries that derate, and so accounts for the 5 ps, is
+not known yet.
 
 Time of the build
 -----------------
