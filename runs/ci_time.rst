@@ -138,9 +138,30 @@ runs PARTIAL as their ``--only`` and ``--early`` leave the rest out. The
 lane's placement setting had gone back to r16's by then, and the clock
 estimate's scale (flow/scripts/layer_rc.tcl) was in.
 
+Run at commit 32ff101, on an idle machine
+-----------------------------------------
+
+``bash .ci/run`` from a fresh clone of commit ``32ff101`` (empty build, an
+empty home folder), with nothing else running, on a machine of the same
+kind that ran r21's flow steps in about half of r20's time: 735 s, and
+passed. The checks' own times:
+
+.. code-block:: text
+
+   xcheck took 36.23 s
+   model-test took 47.94 s
+   early-top took 29.61 s
+   bench-lane took 137.83 s
+   early-lane took 48.77 s
+   bench-top took 733.15 s
+   ci took 735 s
+
+The top's bench run (733 s) now sets CI's length, not the lane's
+flow.
+
 Not checked
 -----------
 
-Neither side-by-side run was made on an idle 15-core machine. The package
+The runs before commit 32ff101 were not made on an idle machine. The package
 step of ``.ci/run`` installs ``time`` where ``/usr/bin/time`` is missing.
 It was present here, so that install has not run.
