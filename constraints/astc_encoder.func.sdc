@@ -15,6 +15,22 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 
+# The lane's timing views keep one delay an arc, the latest path's. The
+# lane's earliest clock-to-output arrival is up to 6.1% shorter at the fast
+# corner and up to 8.3% shorter at the slow one, on scan_out[1] (r21's
+# routed lane); the writer of the routed lane's views measures it and stops
+# where this derate would not cover it. The placed lane's views, with an
+# ideal clock, read up to 20% apart and are not held to it. One derate
+# serves every corner, since the flow loads two at once: the
+# views' arcs get an early derate of 0.86 (0.95 x 0.905), so that hold from
+# the lane's outputs is timed at their earliest arrival, with 3 to 4% to
+# spare at the fast corner. Read as netlists, as in flat timing, the lanes
+# have no view and keep the common derate.
+set lane_views [get_lib_cells -quiet */astc_lane]
+if {[llength $lane_views]} {
+    set_timing_derate -early 0.86 -cell_delay $lane_views
+}
+
 # scan_en is held low in sign-off. The flow leaves it free so that the
 # shift paths, which the functional clock also times, get hold repair.
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {

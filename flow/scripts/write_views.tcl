@@ -10,6 +10,13 @@
 # clock-to-output and hides hold misses at the top. The constraints are read
 # again with TIMING_VIEWS set, which leaves the clock port without a driving
 # cell, so that no driver delay counts into the arcs.
+#
+# The model keeps one delay an arc, the latest path's. The top's
+# constraints give the views' arcs an early derate of their own, so that
+# hold from the level's outputs is timed at the earliest arrival; after the
+# model, this script measures each output's earliest and latest arrival and,
+# for the routed level's views, stops if the earliest is shorter than that
+# derate covers.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -102,6 +109,10 @@ puts "$stem fits the abstract: occupied $box within $abstract_box"
 set ::env(TIMING_VIEWS) 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+# The session runs without the constraints' on-chip variation derates, so
+# that the check after the model compares underated arrivals, as the
+# model's arcs are.
+unset_timing_derate
 source $::env(LAYER_PARASITICS_FILE)
 
 set spef $::env(RESULTS_DIR)/$stem.spef
@@ -130,3 +141,60 @@ if {$stem eq "6_final"} {
     set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${stem}_$view_corner.lib
 }
 write_timing_model -scene $view_corner $view
+
+# The early derate that the top gives the views must cover the gap between
+# each output's earliest and latest arrival. Both derates are read from the
+# top's functional constraints, which the shift mode's repeat.
+set top_sdc [file join [file dirname $::env(FLOW_SDC_FILE)] astc_encoder.func.sdc]
+set channel [open $top_sdc]
+set text [read $channel]
+close $channel
+if {![regexp {\nset_timing_derate -early ([0-9.]+) -cell_delay\n} $text -> common_early]
+    || ![regexp {\n\s*set_timing_derate -early ([0-9.]+) -cell_delay \$lane_views\n} $text -> view_early]} {
+    error "$top_sdc: no common early derate or no early derate on the lane views"
+}
+if {[info exists ::env(VIEW_EARLY_DERATE)]} {
+    # a stand-in figure, to see the check fail
+    set view_early $::env(VIEW_EARLY_DERATE)
+}
+set covered [expr {$view_early / $common_early}]
+foreach {delay kind} {min earliest max latest} {
+    set arrivals $::env(LOG_DIR)/views_${stem}_${view_corner}_$delay.rpt
+    report_checks -path_delay $delay -to [all_outputs] -group_path_count 1000000 \
+        -endpoint_path_count 1 -format end -digits 3 > $arrivals
+    set channel [open $arrivals]
+    set report [read $channel]
+    close $channel
+    set count 0
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+) \(output\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> port - arrival]} {
+            set arrival_${delay}($port) $arrival
+            incr count
+        }
+    }
+    if {$count != [llength [all_outputs]]} {
+        error "$count of [llength [all_outputs]] outputs have an $kind arrival in $arrivals"
+    }
+}
+set worst {}
+foreach port [array names arrival_max] {
+    set ratio [expr {$arrival_min($port) / $arrival_max($port)}]
+    if {$worst eq {} || $ratio < [lindex $worst 1]} {
+        set worst [list $port $ratio $arrival_min($port) $arrival_max($port)]
+    }
+}
+lassign $worst port ratio earliest latest
+puts [format "View %s: earliest arrival at least %.4f of latest (%s: %.1f of %.1f ps); the top's early derate %.2f over %.2f covers %.4f" \
+    $view_corner $ratio $port $earliest $latest $view_early $common_early $covered]
+# Only the routed level's views are held to it, since the top's final
+# stage and sign-off read them. The placed level's views have an ideal
+# clock, so the gap is a larger share of a shorter arrival (0.80 at the
+# slow corner in r22); the top's hold repair at its tree and routing then
+# reads them short, and its final stage mends the rest on the final views.
+if {$stem ne "6_final"} {
+    puts "View $view_corner of $stem: not held to the derate, which covers the final views"
+} elseif {$ratio < $covered} {
+    file delete $view
+    error [format "view %s: output %s arrives at %.4f of its latest arrival, under the %.4f that the top's early derate on the views covers" \
+        $view_corner $port $ratio $covered]
+}
