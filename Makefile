@@ -11,7 +11,7 @@ SIGNOFF_CORES ?= $(shell nproc)
 TIMED =
 BENCH_PRIORITY =
 
-.PHONY: all tables vectors model-test bench-lane bench-top bench xcheck early-lane early-top signoff signoff-lane signoff-top postlayout-lane postlayout-top summary bumps pictures ci clean
+.PHONY: all tables vectors model-test bench-lane bench-top bench xcheck early-lane early-top signoff signoff-lane signoff-top postlayout-lane postlayout-top release summary bumps pictures ci clean
 
 all: ci
 
@@ -70,7 +70,10 @@ ci: check-lane-floorplan early-lane early-top bench model-test xcheck
 
 # Every level from its sources to GDS, then sign-off and the project's own
 # post-layout scripts, with the levels side by side (make -k -j2 signoff).
-# It takes hours and runs outside CI.
+# It takes hours and runs outside CI. Its sign-off runs are recorded runs;
+# a release run compares its figures with the record, so it is a run of its
+# own (make release, below), and sign-off refuses --record with --release
+# (r23).
 SIGNOFF_RUN = $(SIGNOFF) run --record
 # The lane's sign-off run overlaps the top's router (7 threads), so it
 # keeps to 6 cores. With the top's run on 6 cores and flat timing (5.5 GB)
@@ -87,9 +90,13 @@ signoff: signoff-lane signoff-top postlayout-lane postlayout-top lane-handoff to
 signoff-lane: | $(LANE_RESULTS)/6_final.gds
 	$(SIGNOFF_RUN) -j $(LANE_SIGNOFF_CORES) -D variant=$(LANE_VARIANT) signoff/astc_lane.toml --out build/signoff/astc_lane
 
+# Each post-layout script runs even where one before it fails; the target
+# then fails.
 postlayout-lane: | $(LANE_RESULTS)/6_final.gds
-	FLOW_VARIANT=$(LANE_VARIANT) scripts/scan_shift.sh astc_lane
-	CLOCK_DESIGN=astc_lane FLOW_VARIANT=$(LANE_VARIANT) openroad -exit -no_init scripts/clock_report.tcl
+	status=0; \
+	FLOW_VARIANT=$(LANE_VARIANT) scripts/scan_shift.sh astc_lane || status=1; \
+	CLOCK_DESIGN=astc_lane FLOW_VARIANT=$(LANE_VARIANT) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	exit $$status
 
 # The top's levels check reads the lane's run, so that run comes first; it
 # overlaps the top's own routing. A lane that fails leaves the top unjudged
@@ -98,9 +105,17 @@ signoff-top: | signoff-lane $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.g
 	$(TOP_TURN) $(SIGNOFF_RUN) -j $(TOP_SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) -D lane_variant=$(LANE_VARIANT) signoff/astc_encoder.toml --out build/signoff/astc_encoder
 
 postlayout-top: | $(TOP_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_LIBS)
-	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) $(TOP_TURN) scripts/scan_shift.sh astc_encoder
-	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) $(TOP_TURN) scripts/flat_timing.sh
-	CLOCK_DESIGN=astc_encoder FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) $(TOP_TURN) openroad -exit -no_init scripts/clock_report.tcl
+	status=0; \
+	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) $(TOP_TURN) scripts/scan_shift.sh astc_encoder || status=1; \
+	FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) $(TOP_TURN) scripts/flat_timing.sh || status=1; \
+	CLOCK_DESIGN=astc_encoder FLOW_VARIANT=$(FLOW_VARIANT) LANE_VARIANT=$(LANE_VARIANT) $(TOP_TURN) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	exit $$status
+
+# Release runs of both levels on the databases that the recorded runs of
+# make signoff judged; nothing may be open.
+release: | $(LANE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds $(LANE_FINAL_LIBS)
+	$(SIGNOFF) run --release -j $(LANE_SIGNOFF_CORES) -D variant=$(LANE_VARIANT) signoff/astc_lane.toml --out build/release/astc_lane
+	$(TOP_TURN) $(SIGNOFF) run --release -j $(TOP_SIGNOFF_CORES) -D variant=$(FLOW_VARIANT) -D lane_variant=$(LANE_VARIANT) signoff/astc_encoder.toml --out build/release/astc_encoder
 
 # timing and IR summary of the sign-off runs, named as in the runs record
 summary:
