@@ -42,6 +42,18 @@ clock-to-output. The models are written with no driving cell on ``clk``, so
 that no driver delay counts into their arcs. The SRAM views are
 typical-only, so timing through the memories is an estimate derated by 10%.
 
+Each arc of a timing model carries one delay, that of the latest path, and
+it is written without on-chip variation derates. The earliest arrival at an
+output is shorter: on r21e's top (read with r21's lane views, derates
+removed), every output's earliest arrival was at least 0.950 of its latest
+at FF and 0.929 at SS, the worst on ``blk_data``. A chip that times hold
+into its own registers from the macro's outputs should therefore give the
+models an early cell derate that covers this, such as 0.88 (0.95 x 0.929),
+in place of its common early derate. The top does the same with the lane's
+models: its constraints give them an early derate of 0.86, and the script
+that writes the lane's models measures the lane's outputs and stops where
+that derate would not cover them (0.917 at SS in r21, on ``scan_out[1]``).
+
 The kit's extraction rules hold a single RC corner with no scaling, so the
 three SPEF files carry the same parasitics. Each is the one that its corner's
 timing model was written from. The SDC files are the mode constraints as
@@ -51,9 +63,8 @@ mean clock arrival at the slow corner. Times are in ps and loads in fF.
 
 A level's views are written again when the checksum of their inputs changes
 (final database and GDS, mode constraints, the script that writes them, and
-for the top the lane's timing models), not when only a date does. The lane's
-views have been written from flow variant ``r10``. The top's have not been
-written yet.
+for the top the lane's timing models), not when only a date does.
+``make signoff`` writes both levels' views at its end.
 
 Outline and pins
 ----------------

@@ -38,6 +38,8 @@ clock report, top      827 clock nets missing from the SPEF    827 nets, exit 1 
 flat timing            three nets missing from the lane SPEF   36 drivers,        FAIL on slack,
                                                                exit 1             exit 1 (r14)
 flat timing            a one-minute time-out                   time-out, exit 1
+lane views' derate     the top's early derate on the lane's    0.9388 under       0.9169 over
+                       views taken as 0.92 (fast view, r21)    0.9684, exit 2     0.9053, exit 0
 =====================  ======================================  =================  =================
 
 The exit status of 2 is make's, around OpenROAD's 1.
@@ -298,6 +300,31 @@ inputs with ``FLAT_TIMING_TIMEOUT=1`` stop in the first session:
 with exit status 1. On complete parasitics the check is r14's run, which
 fails on slack alone (-26.1 ps of setup in the lane and -15.1 ps of hold at
 FF). That run was not repeated.
+
+Lane views' derate
+------------------
+
+The script that writes each of the lane's timing views
+(``flow/scripts/write_views.tcl``, commit ``47d6a45``) measures every
+output's earliest and latest arrival, with the derates removed, and stops
+where the early derate that the top's constraints give the views (0.86,
+over the common 0.95) would not cover the gap. It was run on a copy of
+r21's routed lane (``6_final.odb`` and its SPEF, with the abstract) in a
+scratch results folder, once for each corner as built, and once for the
+fast corner with ``VIEW_EARLY_DERATE=0.92`` standing in for the
+constraints' figure:
+
+.. code-block:: text
+
+   View fast: earliest arrival at least 0.9388 of latest (scan_out[1]: 259.9 of 276.8 ps); the top's early derate 0.92 over 0.95 covers 0.9684
+   Error: write_views.tcl, 192 view fast: output scan_out[1] arrives at 0.9388 of its latest arrival, under the 0.9684 that the top's early derate on the views covers
+   make: *** [/opt/orfs/flow/Makefile:839: run] Error 1
+
+The failing run deletes the view it wrote, so that make writes it again.
+As built, the three corners gave 0.9388 (fast), 0.9352 (typ) and 0.9169
+(slow), all on ``scan_out[1]``, against the 0.9053 that the derate covers,
+and exit 0; the fast view came out byte for byte equal to r21's. The
+branch for a missing derate line in the top's constraints was not run.
 
 Not run
 -------

@@ -234,6 +234,33 @@ WNS and TNS are setup figures in ps.
      - 0
      - 0 after 5 router passes (48 min) and after the ECO's 5; drc (546 windows) and lvs pass
      - 31,356 placed cells of its own, 70.3% utilization; 751,764 with the lanes
+   * - :doc:`r23_view_derate`
+     - astc_lane
+     - clean build with the lane views' early derate; ECO by two threshold swaps; SIGNOFF PASS, 27 checks, and a release run, SIGNOFF PASS, 28 checks; scan shift and clock report pass
+     - +19.36 (global route), -5.46 before the ECO, +12.92 after it; +12.9 at SS (sign-off)
+     - 0
+     - +1.20 before the ECO, +6.44 after it; +8.6 at FF (sign-off)
+     - 0
+     - 0 after 7 router passes (58 min); drc and lvs pass
+     - 8,407 cell area in 14,330 die; 60,060 placed cells
+   * - :doc:`r23_view_derate`
+     - astc_encoder
+     - clean build to its ECO (52 threshold swaps, 199 hold buffers, 1,810 nets routed again in 51 min); sign-off stopped after its slack check failed hold by 2.1 ps at 3 endpoints (FF); flat timing no longer fails on lane outputs
+     - +0.36 (global route), +14.07 before the ECO and after it
+     - 0
+     - -14.50 before the ECO, +3.01 after it; -2.1 at FF (sign-off), -3.8 at FF and -5.4 at SS (flat timing, on input ports)
+     - 0
+     - 0 after 7 router passes (56 min) and after the ECO's 5
+     - 
+   * - :doc:`r23_view_derate`
+     - astc_encoder
+     - second ECO round r23e (30 threshold swaps, 10 hold buffers, 627 nets routed again in 41 min); SIGNOFF PASS, 29 checks (r23e)
+     - +10.65 before the ECO and after it; +13.8 at SS (sign-off)
+     - 0
+     - -3.37 before the ECO, +3.02 after it; +1.9 at FF (sign-off); flat timing +1.9 at FF, -4.3 at SS on an input
+     - 0
+     - 0 after the ECO's 7 passes; lvs and routing pass
+     - 
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -269,5 +296,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r19_clean_build
    r20_scan_reorder
    r21_swap_eco
+   r23_view_derate
    checks_fail_once
    ci_time

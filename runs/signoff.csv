@@ -1,28 +1,28 @@
 name,figure,value
 astc_encoder,bench_cycles_per_block_4x4,80
 astc_encoder,bench_cycles_per_block_6x6,140
-astc_encoder,cell_area_um2,4745.54
+astc_encoder,cell_area_um2,4805.12
 astc_encoder,core_area_um2,258712
 astc_encoder,die_area_um2,263690
 astc_encoder,excepted_endpoints,8
 astc_encoder,exceptions,6
-astc_encoder,hold_slack_ns,0.000454
+astc_encoder,hold_slack_ns,0.001899
 astc_encoder,max_delays_ns,10.889
 astc_encoder,period_ns,0.889
-astc_encoder,power_mw,171.439
-astc_encoder,setup_slack_ns,0.005503
+astc_encoder,power_mw,171.477
+astc_encoder,setup_slack_ns,0.013805
 astc_encoder,synth_cells,24845
 astc_encoder,timed_endpoints,30140
-astc_encoder,wire_length_um,455507
-astc_lane,cell_area_um2,8405.31
+astc_encoder,wire_length_um,455444
+astc_lane,cell_area_um2,8407.38
 astc_lane,core_area_um2,13806.5
 astc_lane,die_area_um2,14329.7
 astc_lane,excepted_endpoints,0
 astc_lane,exceptions,2
-astc_lane,hold_slack_ns,0.005388
+astc_lane,hold_slack_ns,0.008618
 astc_lane,period_ns,0.889
-astc_lane,power_mw,10.4302
-astc_lane,setup_slack_ns,0.012575
+astc_lane,power_mw,10.4339
+astc_lane,setup_slack_ns,0.012916
 astc_lane,synth_cells,57712
 astc_lane,timed_endpoints,30172
-astc_lane,wire_length_um,298428
+astc_lane,wire_length_um,298622
