@@ -98,6 +98,12 @@ done < <(grep ' unannotated ' "$work/results.txt")
     echo "ERROR: annotation result missing"
     errors=$((errors + 1))
 }
+# the register that each session's port budgets count from
+grep ' reference ' "$work/results.txt" | sed 's/^/port reference: /' >>"$table"
+if [ $parasitics -eq 1 ] && [ "$(grep -c ' reference ' "$work/results.txt")" -ne 4 ]; then
+    echo "ERROR: port reference register missing"
+    errors=$((errors + 1))
+fi
 cat "$table"
 
 if [ $parasitics -eq 0 ]; then

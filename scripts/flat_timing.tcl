@@ -155,7 +155,69 @@ if {$parasitics} {
 # from before the clock tree, so its clocks stay ideal.
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 set ::clock_tree_built $parasitics
-read_sdc $sdc
+# The port budgets count from the register nearest the clock's mean
+# arrival (at_mean_arrival, from sign-off's clock arrival helper). Sign-off
+# and the hand-off constraints read the lanes as timing views, so that only
+# the top's own registers are the clock's sinks there. Read flat, every
+# lane register would count into the mean and could be the reference: in
+# r23e it was a lane's register, and scan_in[15] missed hold by 4.3 ps at
+# SS against another budget than sign-off's. The constraints are read from
+# a copy that, once the helper is sourced, leaves the registers inside the
+# lanes out of the sinks.
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set sinks $work/top_sinks.$mode.$corner.tcl
+set count [regsub -all -line {^source /opt/signoff/sdc\.tcl$} $text "&\nsource $sinks" text]
+if {$count != 1} {
+    stop "$sdc sources the clock arrival helper $count times, not once"
+}
+set ::flat_lanes $lanes
+set ::flat_lane_sinks 0
+set channel [open $sinks w]
+puts $channel {
+if {[info commands ::clock_arrival::all_latencies] ne ""} {
+    rename ::clock_arrival::all_latencies {}
+}
+rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    set ::flat_lane_sinks 0
+    dict for {clock pins} [all_latencies $skip] {
+        dict for {pin corners} $pins {
+            set name [sta::get_full_name $pin]
+            set inside 0
+            foreach lane $::flat_lanes {
+                if {[string first "$lane/" $name] == 0} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} {
+                incr ::flat_lane_sinks
+            } else {
+                dict set found $clock $pin $corners
+            }
+        }
+    }
+    return $found
+}
+}
+close $channel
+set flat_sdc $work/$mode.$corner.sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel $text
+close $channel
+read_sdc $flat_sdc
+if {$parasitics} {
+    set references [array names ::clock_arrival::chosen]
+    if {[llength $references] == 0 || $::flat_lane_sinks == 0} {
+        stop "no port reference register was chosen, or no lane register was left out of the sinks ($::flat_lane_sinks)"
+    }
+    foreach key $references {
+        puts "RESULT $mode $corner reference [lindex [split $key ,] 1] (lane registers left out: $::flat_lane_sinks)"
+    }
+}
 if {$parasitics} {
     set_propagated_clock [all_clocks]
 }

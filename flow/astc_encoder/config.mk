@@ -97,6 +97,10 @@ export HOLD_SLACK_MARGIN = 5
 # Paths with a narrow hold window (the resolve inputs) are padded in SLVT
 # after each timing repair: flow/scripts/hold_window.tcl
 export HOLD_WINDOW_REPAIR = 1
+# The final stage's ECO repairs hold to 8 ps (flow/scripts/eco_repair.tcl),
+# since sign-off's extraction read the top's hold 5.1 ps under the ECO's
+# own reading in r23 (+3.01 against -2.1 ps at FF)
+export ECO_HOLD_MARGIN = 8
 # Each chain's spine flops taken again in the order of the tree's leaves
 # before hold repair, as in the lane (flow/scripts/scan_reorder.tcl), with
 # the leaves in the order in which the location stitch reaches them, so

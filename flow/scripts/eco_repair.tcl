@@ -29,6 +29,15 @@ report_tns
 # there. ECO_SLEW_TARGET (ps) sets the level.
 source $::env(FLOW_DIR)/scripts/eco_vt_swap.tcl
 set slew_target 304
+# Hold is repaired to ECO_HOLD_MARGIN (ps, 3 unless a level sets it) and a
+# database is kept unchanged only with that much hold slack. Sign-off's
+# extraction reads hold a few ps worse than this session's: r23's top left
+# its ECO at +3.01 ps and sign-off read -2.1 ps at FF, and a second round
+# with the same margin left +1.9 ps.
+set hold_margin 3
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 if {[info exists ::env(ECO_SLEW_TARGET)]} {
     set slew_target $::env(ECO_SLEW_TARGET)
 }
@@ -47,7 +56,7 @@ proc limit_state {target} {
 # stopped at DRT-1231 after 40 minutes.
 limit_state $slew_target
 puts "before the ECO: setup $setup_slack ps, hold $hold_slack ps, limit violations $limit_violations, drivers over $slew_target ps of slew $slew_drivers"
-if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0 && $slew_drivers == 0} {
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $limit_violations == 0 && $slew_drivers == 0} {
     puts "timing met: the routed database is kept without change"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -62,11 +71,11 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0 && $slew_dri
 # every check, the database is written without routing; otherwise they
 # stand and the repair below goes on from them.
 set swaps 0
-set slew_left [vt_slew_repair $slew_target 3 24]
+set slew_left [vt_slew_repair $slew_target $hold_margin 24]
 puts "drivers still over $slew_target ps of slew after threshold swaps: [llength $slew_left] $slew_left"
 for {set pass 0} {$pass < 2} {incr pass} {
-    incr swaps [vt_swap_repair setup 3 3 24]
-    incr swaps [vt_swap_repair hold 3 3 24]
+    incr swaps [vt_swap_repair setup 3 $hold_margin 24]
+    incr swaps [vt_swap_repair hold $hold_margin 3 24]
 }
 limit_state $slew_target
 puts "after the slew swaps and $swaps timing swaps: setup $setup_slack ps, hold $hold_slack ps, limit violations $limit_violations, drivers over $slew_target ps of slew $slew_drivers, SLVT [format %.1f [vt_slvt_share]]% of cell area"
@@ -81,7 +90,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "connected nets without a wire after the swaps: $unrouted"
-if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0 && $slew_drivers == 0 && $unrouted == 0} {
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $limit_violations == 0 && $slew_drivers == 0 && $unrouted == 0} {
     report_worst_slack -max
     report_worst_slack -min
     report_tns
@@ -147,7 +156,7 @@ unset_dont_touch [get_cells -of_objects [all_registers -clock_pins]]
 
 # Hold buffers go in front of registers, which the resizer refuses for a
 # register that is dont_touch (RSZ-3009).
-repair_timing -hold -hold_margin 3 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # The resizer's hold repair can stop short of its margin (RSZ-0064): r16's
 # top kept gen_spine[5].u_stage.data_a[14] at -7.7 ps through 250 rounds,
@@ -187,9 +196,9 @@ proc pad_hold_endpoints {margin rounds} {
 set ::eco_hold_pads 0
 if {[info exists ::env(HOLD_WINDOW_REPAIR)] && $::env(HOLD_WINDOW_REPAIR)} {
     source $::env(FLOW_DIR)/scripts/hold_window.tcl
-    hold_window_repair 3 30 4
+    hold_window_repair $hold_margin 30 4
 }
-puts "hold buffers in front of endpoints: [pad_hold_endpoints 3 4]"
+puts "hold buffers in front of endpoints: [pad_hold_endpoints $hold_margin 4]"
 report_worst_slack -max
 report_worst_slack -min
 
