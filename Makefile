@@ -80,9 +80,10 @@ SIGNOFF_RUN = $(SIGNOFF) run --record
 # beside it, the machine used up to 39.6 of its 47 GB (r21e); on 8, beside
 # the top's scan shift simulation (5 GB), it was killed for memory (r21). So the
 # top's sign-off, post-layout scripts and hand-off views, each several GB,
-# take turns under one lock, in whatever order make -j2 starts them.
+# take turns under one lock, in whatever order make -j2 starts them. Alone,
+# the top's run on 9 cores peaked at 36.7 GB (r23e), so it takes 8.
 LANE_SIGNOFF_CORES ?= 6
-TOP_SIGNOFF_CORES ?= 6
+TOP_SIGNOFF_CORES ?= 8
 TOP_TURN = flock $(FLOW_PROJECT)/build/.top_turn.lock
 
 signoff: signoff-lane signoff-top postlayout-lane postlayout-top lane-handoff top-handoff
