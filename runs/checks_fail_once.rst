@@ -40,6 +40,9 @@ flat timing            three nets missing from the lane SPEF   36 drivers,      
 flat timing            a one-minute time-out                   time-out, exit 1
 lane views' derate     the top's early derate on the lane's    0.9388 under       0.9169 over
                        views taken as 0.92 (fast view, r21)    0.9684, exit 2     0.9053, exit 0
+flat timing's port     the top's constraints without the       helper sourced     dry run reaches
+reference              line that sources the clock arrival     0 times, exit 1    its table (r24
+                       helper (r24's synthesized netlists)                        netlists)
 =====================  ======================================  =================  =================
 
 The exit status of 2 is make's, around OpenROAD's 1.
@@ -325,6 +328,34 @@ As built, the three corners gave 0.9388 (fast), 0.9352 (typ) and 0.9169
 (slow), all on ``scan_out[1]``, against the 0.9053 that the derate covers,
 and exit 0; the fast view came out byte for byte equal to r21's. The
 branch for a missing derate line in the top's constraints was not run.
+
+Flat timing's port reference
+----------------------------
+
+Flat timing (``scripts/flat_timing.tcl``, commit ``0766595``) reads the
+top's constraints from a copy in which, right after the line that sources
+sign-off's clock arrival helper, the registers inside the lanes are left
+out of the clock's sinks, so that the port budgets count from the top's
+own register nearest the mean arrival, as in sign-off. It stops where the
+constraints source the helper other than once, and, with parasitics, where
+no reference register was chosen or no lane register was left out. A
+scratch copy of the checkout with that line taken out of
+``constraints/astc_encoder.func.sdc``, given r24's two synthesized
+netlists for a dry run without parasitics, stopped in its first session
+after 9 s:
+
+.. code-block:: text
+
+   ERROR: .../constraints/astc_encoder.func.sdc sources the clock arrival helper 0 times, not once
+   ERROR: func slow session exited with 1, see .../build/flat_timing/func.slow.log
+   flat_timing: FAIL
+
+with exit status 1. The same dry run with the constraints as committed
+went through all four sessions to its table (2 min 42 s) and ended in the
+dry run's own FAIL. The dry run has ideal clocks, so the reference and the
+lane registers left out are only judged on extracted netlists, in the
+build's post-layout run; the branch for no lane register left out was not
+run on a bad input.
 
 Not run
 -------
