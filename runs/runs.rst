@@ -261,6 +261,24 @@ WNS and TNS are setup figures in ps.
      - 0
      - 0 after the ECO's 7 passes; lvs and routing pass
      - 
+   * - :doc:`r24_one_build`
+     - astc_lane
+     - one uninterrupted build; the same flow and figures as r23; SIGNOFF PASS, 27 checks, in make, and a release run, SIGNOFF PASS, 28 checks; scan shift and clock report pass
+     - -5.46 before the ECO, +12.92 after it; +12.9 at SS (sign-off)
+     - 0
+     - +1.20 before the ECO, +6.44 after it; +8.6 at FF (sign-off)
+     - 0
+     - 0 after 7 router passes (49 min); drc and lvs pass
+     - 8,407 cell area in 14,330 die; 60,060 placed cells
+   * - :doc:`r24_one_build`
+     - astc_encoder
+     - one uninterrupted build with an 8 ps ECO hold margin (291 threshold swaps, 337 hold buffers, 9,251 nets routed again in 42 min); SIGNOFF PASS, 29 checks, in make; scan shift and flat timing pass
+     - +0.36 (global route), +14.07 before the ECO, +7.34 after it; +3.7 at SS (sign-off), +4.5 (flat timing)
+     - 0
+     - -14.50 before the ECO, +8.01 after it; +0.75 at FF (sign-off and flat timing)
+     - 0
+     - 0 after 7 router passes (47 min) and after the ECO's 5; drc (546 windows) and lvs pass
+     - 32,597 placed cells of its own, 70.3% utilization; 753,317 with the lanes
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -297,5 +315,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r20_scan_reorder
    r21_swap_eco
    r23_view_derate
+   r24_one_build
    checks_fail_once
    ci_time
