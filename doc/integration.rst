@@ -69,7 +69,7 @@ for the top the lane's timing models), not when only a date does.
 Outline and pins
 ----------------
 
-The macro is a rectangle of 907.252 x 292.020 um (264,936 um2) in r14. Its
+The macro is a rectangle of 904.66 x 291.48 um (263,690 um2) in r24. Its
 width and height follow from the lane abstract, six lanes a row with 4 um
 channels and the 92 um spine between the two rows, so a rebuilt lane moves
 them. The specification caps the die at 270,000 um2. Its cells and SRAMs
@@ -89,7 +89,8 @@ south           none
 =======  =====  ============================================================
 
 The west and east pins are spread over the height of the spine, keeping
-2 um clear of the lane rows, which is about y = 102 to 190 um in r14. The
+2 um clear of the lane rows (about y = 102 to 190 um in r14; not measured
+again on r24's outline). The
 clock pin is on the north edge in the 4 um channel between the third and
 fourth lane columns, near x = 453 um, because that point is nearest to
 every column. The supply pins are the M9 straps (next section).
@@ -151,9 +152,8 @@ The specification allows 3% of static drop on each rail, from these feed
 points down to the cells. It is split as 0.5% inside the lane and 2.5% at
 the top, because the two drops add. The chip's own drop above M9, in the
 bumps and the package, is not part of that budget. The lane's drop is
-0.451% in r16n. The top's drop with the workload's activity is 1.64% on
-``VDD`` and 1.71% on ``VSS`` (r16's routed top, sign-off's drop check
-alone, commit bb295a6).
+0.424% in r24. The top's drop with the workload's activity is 1.75% on
+``VDD`` and 1.63% on ``VSS`` (r24, sign-off's drop check).
 
 Clock
 -----
@@ -169,21 +169,23 @@ registers, not from the ``clk`` pin. The chip's clock tree must therefore
 deliver the edge to the ``clk`` pin early by the macro's insertion delay,
 so that the resolve unit and the memory interface are clocked together
 with the macro's registers. The figures to balance against are those of
-r14 (:doc:`signoff`, Clock):
+the release build r24 (the top's clock report, ``scripts/clock_report.tcl``,
+on the flow's extraction, over its 6,460 register clock pins; the mean at
+TT is sign-off's):
 
 ======  ==============  ==================  =======
 corner  mean insertion  range               skew
 ======  ==============  ==================  =======
-SS      601.9 ps        582.0 to 632.5 ps   50.5 ps
-TT      456.3 ps        438.5 to 484.9 ps   46.4 ps
-FF      376.2 ps        358.0 to 404.2 ps   46.2 ps
+SS      606.2 ps        585.0 to 643.4 ps   58.5 ps
+TT      456.9 ps        not reported
+FF      374.3 ps        355.8 to 410.0 ps   54.3 ps
 ======  ==============  ==================  =======
 
-In r14 the clock report (``scripts/clock_report.tcl``) finds every
-register behind the resolve and block ports within 30 ps of the mean, as
-the plan asks, and 18.4 ps at worst at the resolve port at SS. No timing
-model of the top has been written from a routed database yet, so these
-figures stand in for the clock arcs that the model will carry.
+In r24 the clock report finds every register behind the resolve and block
+ports within 30 ps of the mean, as the plan asks: 18.2 ps at worst at the
+resolve port at SS, 12.2 ps at the block port. The top's timing views in
+build/handoff/ (``make top-handoff``), written from the final database,
+carry the clock arcs that these figures describe.
 
 Reset
 -----
@@ -199,8 +201,8 @@ when the first resolve beat can follow are given in :doc:`interface`
 The constraints bound the path from the ``rst_n`` pin to the synchronizer
 at one period, ignoring clock latency, and check no removal or hold on it.
 The chip may therefore drive ``rst_n`` from any clock domain, as long as it
-stays low for the cycles that the interface asks for. In r14 that path has
-431.9 ps of recovery slack at SS.
+stays low for the cycles that the interface asks for. In r24 that path has
+397.6 ps of recovery slack at SS (sign-off).
 
 Scan
 ----
@@ -208,8 +210,9 @@ Scan
 The macro is full scan with 2N = 24 chains. Chain k runs from
 ``scan_in[k]`` through its spine segment and then through lane k/2 to
 ``scan_out[k]``, and chains 0 to 11 have their pins on the west edge and
-chains 12 to 23 on the east. In r14 every chain holds 3,995 or 3,996 flops
-(95,890 in all). Each scan flop passes the chain on from its inverted
+chains 12 to 23 on the east. In r24 the longest chain holds 3,989 flops,
+and the scan shift simulation of the final netlists shifts all 24 without a
+mismatch. Each scan flop passes the chain on from its inverted
 output, so a chain with an odd number of flops delivers its data inverted.
 
 To shift, hold ``scan_en`` high and run ``clk`` at 100 MHz or slower. The
@@ -226,9 +229,10 @@ A functional reset must follow every shift before traffic starts.
 
 ``scripts/scan_shift.sh astc_encoder`` traces the chains of the final
 netlists in OpenROAD, shifts a pattern through every chain in Icarus and
-then releases a functional reset. On r14 (with the lane of r10) it passed
-with no mismatch on any chain, and ``rsv_ready`` and ``blk_valid`` were
-low four cycles after the release.
+then releases a functional reset. On r24 it passed with no mismatch on
+any of the 24 chains (longest 3,989 flops). On r14 ``rsv_ready`` and
+``blk_valid`` were seen low four cycles after the release; that line of
+its output was not read again on r24.
 
 Port timing
 -----------
@@ -255,12 +259,11 @@ In ``func`` sign-off holds ``scan_en`` low, and in ``shift`` it holds it
 high. The resolve port leaves 284 ps inside the macro for its capture and
 for ``rsv_ready``, and the block port 462 ps.
 
-In r14 setup is met at every port in both modes, with 0.03 ps to spare at
-the resolve inputs at SS. Hold is not met yet at two groups: the resolve
-inputs miss by up to 15.9 ps at FF (85 of them), because 5% variation over
-about 600 ps of insertion falls on both ends of the port's window, and
-``scan_in[15]`` misses by 9.5 ps at SS. Until the macro closes these, the
-chip must give those inputs that much hold margin of its own. The slack of
+In r24 (sign-off) setup and hold are met at every port in both modes and
+at every corner. The closest are the resolve inputs' setup at SS, +3.7 ps
+at ``rsv_data[99]``, ``rsv_ready``'s output setup, +130.5 ps at SS, and
+``scan_out[0]``'s output hold, +46.3 ps at FF; the worst hold inside the
+macro is +0.75 ps at FF on a scan path of the spine. The slack of
 every port group is in :doc:`signoff`.
 
 Power
@@ -269,11 +272,13 @@ Power
 =========  ============  ===========================================  ======
 mode       level         power                                        run
 =========  ============  ===========================================  ======
-``func``   astc_lane     10.53 mW at TT, on the lane testbench's      r12
-                         own run (13.4 us), not the encoder's
-                         workload
-``func``   astc_encoder  not measured yet, because the workload       r14
-                         fails on the final netlist
+``func``   astc_lane     10.43 mW, sign-off's power check on the      r24
+                         workload's activity
+``func``   astc_encoder  171.5 mW on the workload (10.9 us), of       r24
+                         which 157.0 mW in the macros: the twelve
+                         lanes at the 10.43 mW of the lane's own run
+                         and the five SRAMs (typical views only, so
+                         an estimate); 6.8 mW in the clock network
 ``shift``  both          not measured
 =========  ============  ===========================================  ======
 

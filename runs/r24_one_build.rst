@@ -177,4 +177,30 @@ own, but not the ones sign-off picked (``u_sequencer.next_y[1]`` at SS and
 timing reads the flow's SPEF and sign-off its own extraction, and the
 register nearest the mean differs between them by fractions of a ps.
 
+make's post-layout scripts and views
+------------------------------------
+
+After the top's verdict, make ran the top's post-layout scripts and
+hand-off views in turn under the top's lock (the top's netlist view from
+16:26, between them), and ended at 16:56:32, 4 h 24 min 53 s after it
+began, with exit status 0 (``/usr/bin/time``: largest process 20.7 GB, the
+lane's router):
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 24 chains, longest 3989
+   scan_shift astc_encoder: PASS
+   flat_timing: PASS
+   insertion slow       6460    585.0    606.2    643.4     58.5
+   insertion fast       6460    355.8    374.3    410.0     54.3
+   rsv_      slow        132    -18.2     30.0  u_rsv_port.beat_data[66]$_DFF_P_
+   clock_report astc_encoder: PASS
+
+make's flat timing gave the table above, figure for figure. The clock
+report's worst port group is the resolve port's, 18.2 ps before the mean
+at SS against 30 ps. The hand-off views of both levels (GDS, LEF, Liberty
+and SPEF at three corners, netlists with and without supply pins, the SDC
+of each mode) are in build/handoff/, and the top's were written from the
+final database that sign-off judged.
+
 .. image:: pictures/astc_encoder_final_r24.png
