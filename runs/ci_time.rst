@@ -159,6 +159,24 @@ passed. The checks' own times:
 The top's bench run (733 s) now sets CI's length, not the lane's
 flow.
 
+Run at commit 7b13105, beside the top's release run
+---------------------------------------------------
+
+``bash .ci/run`` from a fresh clone of commit ``7b13105`` (empty build, an
+empty home folder, a bare environment but for PATH, FLOW_HOME, PDK_ROOT
+and PYTHON_EXE), while the top's release run held 6 cores: 733 s, and
+passed. The checks' own times:
+
+.. code-block:: text
+
+   xcheck took 22.35 s
+   model-test took 38.79 s
+   early-top took 23.95 s
+   bench-lane took 158.07 s
+   early-lane took 56.64 s
+   bench-top took 731.57 s
+   ci took 733 s
+
 Not checked
 -----------
 

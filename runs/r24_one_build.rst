@@ -177,6 +177,25 @@ own, but not the ones sign-off picked (``u_sequencer.next_y[1]`` at SS and
 timing reads the flow's SPEF and sign-off its own extraction, and the
 register nearest the mean differs between them by fractions of a ps.
 
+The top's release run
+---------------------
+
+``signoff run --release -j 6 -D variant=r24 -D lane_variant=r24
+signoff/astc_encoder.toml --out build/release/astc_encoder`` (the top's
+line of ``make release``, without the turn lock), by hand on the databases
+that make's recorded run judged, 16:04 to 17:21, beside make's post-layout
+scripts and then a CI run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4583 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS astc_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``"release": true`` in its report.json and the recorded run's setup
+and hold figures (+3.7 and +0.75 ps). Both levels' release runs pass, so
+the r24 build of commit ``3b87e35`` is release 1.0.
+
 make's post-layout scripts and views
 ------------------------------------
 
