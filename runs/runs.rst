@@ -272,7 +272,7 @@ WNS and TNS are setup figures in ps.
      - 8,407 cell area in 14,330 die; 60,060 placed cells
    * - :doc:`r24_one_build`
      - astc_encoder
-     - one uninterrupted build with an 8 ps ECO hold margin (291 threshold swaps, 337 hold buffers, 9,251 nets routed again in 42 min); SIGNOFF PASS, 29 checks, in make; scan shift and flat timing pass
+     - one uninterrupted build with an 8 ps ECO hold margin (291 threshold swaps, 337 hold buffers, 9,251 nets routed again in 42 min); SIGNOFF PASS, 29 checks, in make, and a release run, SIGNOFF PASS, 30 checks (release 1.0); scan shift, clock report and flat timing pass
      - +0.36 (global route), +14.07 before the ECO, +7.34 after it; +3.7 at SS (sign-off), +4.5 (flat timing)
      - 0
      - -14.50 before the ECO, +8.01 after it; +0.75 at FF (sign-off and flat timing)
