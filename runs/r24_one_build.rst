@@ -118,13 +118,15 @@ The two slew swaps took ``place6862`` and ``place6867`` from 312.8 and
 8 ps margin at work, most of them the resolve inputs' window buffers taken
 from SLVT to LVT and RVT. The setup figure after the swaps (-1,147 ps) is
 not a path's, as in r23e: the resizer then found no setup violation
-(RSZ-0098) and the stage closed at +7.34 ps. It was not traced further;
-sign-off times setup afresh. The margin cost setup: +7.34 ps in the ECO's
+(RSZ-0098) and the stage closed at +7.34 ps. Sign-off times setup
+afresh; :doc:`r24_readings` traces the figure to the timer's worst-slack
+record after the slew swaps. The margin cost setup: +7.34 ps in the ECO's
 reading against +14.07 in r23. The 9,251 nets were routed again in five
 passes (6,593, 620, 345, 2 and 0 violations). The flow's final report
 after it reads setup +2.50 ps and hold -3.46 ps at FF at 13 endpoints
 (``u_tile_buffer.gen_bank[1].u_bank.u_macro``, an SRAM input); sign-off
-does not see them, and their cause was not looked into.
+does not see them. :doc:`r24_readings` traces them to the final report's
+reading the SPEF once for both corners.
 
 The top's sign-off in make, ``signoff run --record -j 8 -D variant=r24 -D
 lane_variant=r24 signoff/astc_encoder.toml``, 15:03 to 16:03:

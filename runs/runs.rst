@@ -279,6 +279,15 @@ WNS and TNS are setup figures in ps.
      - 0
      - 0 after 7 router passes (47 min) and after the ECO's 5; drc (546 windows) and lvs pass
      - 32,597 placed cells of its own, 70.3% utilization; 753,317 with the lanes
+   * - :doc:`r24_readings`
+     - astc_encoder
+     - r24's final database read again: the final report's hold at SRAM inputs (SPEF read once for both corners) and the ECO's setup figure after threshold swaps (the timer's worst-slack figure, not a path)
+     - +1.55 with the SPEF read for each corner (sign-off +3.7: another reference register, 2.14 ps)
+     -
+     - -3.46 with the SPEF read once; +0.75 at FF with it read for each corner, and with sign-off's extraction (sign-off +0.75)
+     -
+     -
+     -
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -316,5 +325,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r21_swap_eco
    r23_view_derate
    r24_one_build
+   r24_readings
    checks_fail_once
    ci_time

@@ -100,10 +100,17 @@ Open, and seen but left alone:
   that adds hold buffers at the top's final stage can fail it,
 - the top's setup fell from +13.8 ps (r23e) to +3.7 ps at SS, the cost of
   the 8 ps margin on the resolve inputs' hold window,
-- the flow's own final report after the ECO reads hold -3.46 ps at FF at
-  13 SRAM inputs, which sign-off does not; the cause was not looked into,
-- the ECO's setup reading after its threshold swaps (-1,147 ps, not a
-  path's; the resizer then finds no setup violation) was not traced,
+- the flow's own final report of the top reads hold -3.46 ps at FF at 13
+  endpoints, 9 of them SRAM inputs, which sign-off passes: the stock report
+  reads the SPEF once for both corners; read for each corner, the same
+  database gives sign-off's +0.75 ps (runs record r24 readings); the
+  stock report is left as it is,
+- the ECO stage reads setup from the timer's worst-slack figure, which
+  after threshold swaps on slew drivers reads about -1,000 ps where no path
+  is under -100 ps (r24 readings); r24's stage had hold to repair in any
+  case, so the figure changed nothing there, but it would send a stage
+  whose swaps met every check on to a router run it does not need; the
+  stage is not changed in the release,
 - the build took 4 h 25 min with its post-layout scripts and views; the
   release runs are runs of their own on top of that (about 15 minutes for
   the lane and 77 minutes for the top on 6 cores),
