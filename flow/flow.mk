@@ -89,10 +89,21 @@ $(LANE_RESULTS)/5_route.odb: | $(call before,$(LANE_RESULTS)/5_route.odb,$(LANE_
 
 # The final stage ends with a timing ECO on the routed and extracted
 # database (flow/scripts/eco_repair.tcl), after which the final report and
-# its extraction are made again.
+# its extraction are made again, and the final timing is read for each mode
+# and corner in a session of its own (flow/scripts/final_timing.tcl).
+TIMING_MODES = func shift
+final_timing = $(foreach mode,$(TIMING_MODES),$(foreach corner,slow fast,$(1) run CORNERS=$(corner) \
+	TIMING_MODE=$(mode) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/final_timing.tcl \
+	RUN_LOG_NAME_STEM=6_timing_$(mode)_$(corner) &&)) true
+# The ECO runs in rounds, one session each, until a round reads "met" in
+# eco_state; the round that cannot meet stops the stage itself.
+eco_rounds = rm -f $(2)/eco_state && for round in 0 1 2 3; do \
+	$(1) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$$round ECO_ROUND=$$round || exit 1; \
+	if grep -qx met $(2)/eco_state; then break; fi; done && grep -qx met $(2)/eco_state
 LANE_FINAL = $(ORFS_LANE) do-finish && \
-	$(ORFS_LANE) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
-	$(ORFS_LANE) do-6_report
+	$(call eco_rounds,$(ORFS_LANE),$(LANE_RESULTS)) && \
+	$(ORFS_LANE) do-6_report && \
+	$(call final_timing,$(ORFS_LANE))
 
 lane-final: | $(LANE_RESULTS)/5_route.odb
 	$(LANE_FINAL)
@@ -184,8 +195,9 @@ $(TOP_RESULTS)/5_route.odb: | $(call before,$(TOP_RESULTS)/5_route.odb,$(TOP_RES
 	$(ORFS_TOP) do-route
 
 TOP_FINAL = $(ORFS_TOP_FINAL) do-finish && \
-	$(ORFS_TOP_FINAL) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
-	$(ORFS_TOP_FINAL) do-6_report
+	$(call eco_rounds,$(ORFS_TOP_FINAL),$(TOP_RESULTS)) && \
+	$(ORFS_TOP_FINAL) do-6_report && \
+	$(call final_timing,$(ORFS_TOP_FINAL))
 
 top-final: | $(TOP_RESULTS)/5_route.odb $(LANE_FINAL_LIBS)
 	$(TOP_FINAL)

@@ -97,10 +97,6 @@ export HOLD_SLACK_MARGIN = 5
 # Paths with a narrow hold window (the resolve inputs) are padded in SLVT
 # after each timing repair: flow/scripts/hold_window.tcl
 export HOLD_WINDOW_REPAIR = 1
-# The final stage's ECO repairs hold to 8 ps (flow/scripts/eco_repair.tcl),
-# since sign-off's extraction read the top's hold 5.1 ps under the ECO's
-# own reading in r23 (+3.01 against -2.1 ps at FF)
-export ECO_HOLD_MARGIN = 8
 # Each chain's spine flops taken again in the order of the tree's leaves
 # before hold repair, as in the lane (flow/scripts/scan_reorder.tcl), with
 # the leaves in the order in which the location stitch reaches them, so
@@ -114,3 +110,10 @@ export SCAN_REORDER_BY = stitch
 # As at the lane, M2 and M3 held most of the wire (r14: 122 and 98 mm
 # against 0.3 mm on M7) and most of the router's first-pass violations.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_layers.tcl
+
+# final stage
+# The final report reads its extraction for each corner
+# (flow/scripts/final_parasitics.tcl).
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_parasitics.tcl
+# The resolve port's window, in the final timing reports
+export TIMING_WINDOW_PORTS = rsv_valid rsv_kind[*] rsv_data[*]

@@ -81,3 +81,8 @@ export FLOW_MAX_FANOUT = 24
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_layers.tcl
+
+# final stage
+# The final report reads its extraction for each corner
+# (flow/scripts/final_parasitics.tcl).
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_parasitics.tcl

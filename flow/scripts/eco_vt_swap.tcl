@@ -103,17 +103,37 @@ proc vt_endpoint {name} {
     return [lindex $objects 0]
 }
 
-# Worst slack of a check at an endpoint, by its full name
-proc vt_endpoint_slack {name property} {
-    return [get_property [vt_endpoint $name] $property]
+# Worst slack of the timed paths of a check (min or max) over every
+# corner, or of those that the path options select, or 1e9 where there is
+# none. Each figure comes from a path search, which updates the timing
+# first: the timer's worst-slack record goes stale after replace_cell (r24
+# read setup -1,147 ps after slew swaps, with no path under -100 ps).
+proc vt_timed_slack {delay args} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+        set slack [get_property $path slack]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
 }
 
-# Worst slack of a check over the output pins of a cell
+proc vt_delay {property} {
+    return [expr {$property eq "slack_min" ? "min" : "max"}]
+}
+
+# Worst slack of a check at an endpoint, by its full name
+proc vt_endpoint_slack {name property} {
+    return [vt_timed_slack [vt_delay $property] -to [vt_endpoint $name]]
+}
+
+# Worst slack of a check over the paths through the output pins of a cell
 proc vt_output_slack {cell property} {
     set worst 1e9
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-        set slack [get_property $pin $property]
-        if {$slack ne "" && $slack < $worst} {
+        set slack [vt_timed_slack [vt_delay $property] -through $pin]
+        if {$slack < $worst} {
             set worst $slack
         }
     }
@@ -140,7 +160,7 @@ proc vt_swap_repair {check margin other_margin slvt_cap {rounds 4} {tries 8}} {
     for {set round 0} {$round < $rounds} {incr round} {
         # An empty path list stops this OpenSTA, so it is asked for paths
         # only when some endpoint is short.
-        if {[sta::time_sta_ui [sta::worst_slack_cmd $delay]] >= $margin} break
+        if {[vt_timed_slack $delay] >= $margin} break
         set endpoints {}
         foreach path [find_timing_paths -path_delay $delay -group_path_count 10000 \
                 -endpoint_path_count 1 -slack_max $margin] {

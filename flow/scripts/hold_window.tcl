@@ -27,6 +27,12 @@ proc hold_window_endpoints {margin} {
     return $names
 }
 
+# Setup slack of the worst timed path to an endpoint
+proc hold_window_setup_slack {name} {
+    set path [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
+    return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
 proc hold_window_repair {margin setup_room rounds {estimate {}}} {
     set fast_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_SL] 0]
     if {$fast_buffer eq ""} {
@@ -56,7 +62,7 @@ proc hold_window_repair {margin setup_room rounds {estimate {}}} {
         set added_now 0
         set endpoints [hold_window_endpoints $margin]
         foreach name $endpoints {
-            if {[get_property [get_pins $name] slack_max] < $setup_room} continue
+            if {[hold_window_setup_slack $name] < $setup_room} continue
             incr ::hold_window_buffers
             insert_buffer -buffer_cell $fast_buffer -load_pins $name \
                 -buffer_name hold_window_$::hold_window_buffers \
