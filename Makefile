@@ -131,5 +131,11 @@ pictures: | $(LANE_PLACED_ODB) $(TOP_PLACED_ODB)
 	scripts/layout_picture.sh $(LANE_PLACED_ODB) runs/pictures/astc_lane_place.png
 	scripts/layout_picture.sh $(TOP_PLACED_ODB) runs/pictures/astc_encoder_place.png $(LANE_VIEWS)
 
+# The routed top, and a close-up of the spine's west end with the resolve
+# port and the tile buffer.
+.PHONY: pictures-final
+pictures-final: | $(TOP_RESULTS)/6_final.odb
+	scripts/final_picture.sh $(TOP_RESULTS)/6_final.odb runs/pictures/astc_encoder_final.png runs/pictures/astc_encoder_west.png
+
 clean:
 	rm -rf build/signoff build/flow build/handoff
