@@ -288,6 +288,24 @@ WNS and TNS are setup figures in ps.
      -
      -
      -
+   * - :doc:`r26_release_1_1`
+     - astc_lane
+     - one uninterrupted build, final stage on extracted timing; the same two threshold swaps as r24, nothing routed again; SIGNOFF PASS, 27 checks, in make, and a release run, SIGNOFF PASS, 28 checks (release 1.1); scan shift and clock report pass
+     - -5.46 before the ECO, +12.92 after it; +12.92 at SS (flow final timing and sign-off)
+     - 0
+     - +1.20 before the ECO, +6.44 after it (scan_en free); +8.62 at FF (flow final timing and sign-off)
+     - 0
+     - 0 after 7 router passes (52 min); drc and lvs pass
+     - 8,407 cell area in 14,330 die; 60,060 placed cells
+   * - :doc:`r26_release_1_1`
+     - astc_encoder
+     - one uninterrupted build, final stage on extracted timing, no hold allowance (52 threshold swaps, 6 hold buffers, 476 nets routed again in 35 min, met in round 1); SIGNOFF PASS, 29 checks, in make (release 1.1)
+     - +14.07 before the ECO, +10.81 after it; +11.06 at SS (flow final timing and sign-off)
+     - 0
+     - -14.50 before the ECO, +1.57 after it; +1.57 at FF (flow final timing and sign-off)
+     - 0
+     - 0 after 7 router passes (49 min) and after the ECO's 4; drc and lvs pass
+     - 32,145 placed cells of its own, 70.3% utilization; 752,865 with the lanes
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -326,5 +344,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r23_view_derate
    r24_one_build
    r24_readings
+   r26_release_1_1
    checks_fail_once
    ci_time

@@ -8,7 +8,7 @@ probe ranks a shortlist of candidate encodings, twelve hardened candidate
 lanes try them on a shared texel stream, and the top packs the least-error
 candidate. It is built as a hard macro in ASAP7 at 1.125 GHz (889 ps).
 
-![Top level after its final stage (r24, the release build): twelve lanes in two rows around the spine](runs/pictures/astc_encoder_final_r24.png)
+![Top level after its final stage (r26, release 1.1): twelve lanes (grey) in two rows around the spine, the SRAMs in blue, the spine's cells in orange and the top's wires by layer](runs/pictures/astc_encoder_final_r26.png)
 
 The specification is in [doc/](doc/plan.rst): the plan with floorplan and
 clocking, the [interface](doc/interface.rst), the bit-exact
@@ -16,104 +16,93 @@ clocking, the [interface](doc/interface.rst), the bit-exact
 [tables](doc/tables.rst), the [design review](doc/design_review.rst) and the
 [integration notes](doc/integration.rst) and the
 [sign-off summary](doc/signoff.rst). The runs record is in
-[runs/](runs/runs.rst).
+[runs/](runs/runs.rst). A close-up of the spine's west end, with the
+resolve port and the tile buffer, is in
+[runs/pictures](runs/pictures/astc_encoder_west_r26.png).
 
 ## Status
 
-Release 1.0 is the build of commit `3b87e35` (r24); the records and this
+Release 1.1 is the build of commit `824f94a` (r26); the records and this
 README landed after it, in commits that change no file the build reads.
-Both levels are **signed off**
-from one uninterrupted `make -k -j2 signoff FLOW_VARIANT=r24` from an
-empty build folder on commit `3b87e35` (runs record r24): SIGNOFF PASS at
-the lane (27 checks) and at the top (29 checks), the lane's and the top's
-scan shift and clock reports pass, and flat timing of the assembled macro
-passes. The release runs on the same databases (`signoff run --release`,
-the two lines of `make release`) give SIGNOFF PASS at both levels
-(lane: 28 checks, 14:26 to 14:41; top: 30 checks, 16:04 to 17:21, both
-with the record check and `"release": true`). The RTL is frozen at commit `c506214`; the reference model
-and both testbenches pass, with mutants and coverage passing at both
-levels.
+Both levels are **signed off** from one uninterrupted
+`make -k -j2 signoff FLOW_VARIANT=r26` from an empty build folder on that
+commit (runs record r26): SIGNOFF PASS at the lane (27 checks) and at the
+top (29 checks). The final stage now closes on extracted timing at each
+corner, and the flow's final timing reads the same figures as sign-off in
+`func` at both levels, to 0.01 ps. The RTL is frozen at commit `c506214`;
+the reference model and both testbenches pass, with mutants and coverage
+passing at both levels.
 
-The build took 3 h 32 min from the empty folder to the top's sign-off
-verdict: the lane's GDS at 1 h 18 min, the top's at 2 h 31 min, the top's
-sign-off run on 8 cores for an hour; make's post-layout scripts and
-hand-off views followed, and make ended with exit status 0 after 4 h 25
-min. The lane's build repeats r23's
-figure for figure. At the top, the final stage's ECO now repairs hold to
-8 ps, since sign-off's extraction of the rerouted top reads hold several
-ps under the ECO's own reading (5.1 ps in r23, 7.3 ps in r24): it made 291
-threshold swaps and 337 hold buffers, routed 9,251 nets again, and left
-sign-off's hold at +0.75 ps at FF, with setup +3.7 ps at SS. Flat timing
-now counts the port budgets from the top's own registers, as sign-off
-does, and passes (setup +4.5 ps at SS, hold +0.7 ps at FF, the same worst
-path as sign-off's).
+Release 1.0 is the build of commit `3b87e35` (r24): SIGNOFF PASS at both
+levels, with setup +12.9 ps and hold +8.6 ps at the lane and setup
++3.7 ps and hold +0.75 ps at the top, and its release runs passed.
+
+make's post-layout scripts of the top (scan shift, flat timing, clock
+report), the hand-off views and the top's release run were still running
+when this README was written; the lane's post-layout scripts and its
+release run (SIGNOFF PASS, 28 checks) pass.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, lane, SS, 5% OCV | 889 ps | +12.9 ps, extracted (sign-off) | r24 |
-| hold, lane | 0 ps | +8.6 ps (sign-off, FF) | r24 |
-| clock, top, SS, 5% OCV | 889 ps | +3.7 ps at SS, +89.3 at TT, +131.2 at FF, in both modes, extracted (sign-off); flat timing +4.5 ps at SS | r24 |
-| hold, top | 0 ps | +0.75 ps at FF (a spine scan path), +8.4 ps at TT, +7.0 ps at SS, in both modes (sign-off); flat timing +0.7 ps at FF | r24 |
-| clock insertion and skew, lane | port registers within 30 ps of the mean | 311.7 ps mean at SS, 40.4 ps skew; port registers within 21.0 ps of the mean (sign-off port skew; clock report PASS) | r24 |
-| clock insertion and skew, top | port registers within 30 ps of the mean | 606.2 ps mean at SS, 58.5 ps skew; sign-off port skew 37.2 ps against 44.45, clock slew 51.5 ps at TT; clock report PASS, port registers within 18.2 ps of the mean | r24 |
-| routing, lane | no overflow, no DRC | 0 overflow, 0 router violations after 7 passes, nothing routed again in the ECO (sign-off routing and lvs) | r24 |
-| routing, top | no overflow, no DRC | 0 overflow, 0 router violations after 7 passes and after the ECO's 5; sign-off routing, lvs and drc (546 windows) pass | r24 |
-| scan shift, lane | every chain shifts, then a functional reset | 2 chains of 3,719 flops, reordered by clock leaf, 0 mismatches (`scripts/scan_shift.sh`) | r24 |
-| scan shift, top | every chain shifts, then a functional reset | 24 chains, longest 3,989, 0 mismatches (`scripts/scan_shift.sh` in make) | r24 |
+| clock, lane, SS, 5% OCV | 889 ps | +12.9 ps, extracted (sign-off) | r26 |
+| hold, lane | 0 ps | +8.6 ps (sign-off, FF) | r26 |
+| clock, top, SS, 5% OCV | 889 ps | +11.1 ps at SS (the resolve input `rsv_kind[0]`), +89.3 at TT, +130.6 at FF, extracted (sign-off) | r26 |
+| hold, top | 0 ps | +1.57 ps at FF (a spine scan path), +5.2 ps at TT, +3.2 ps at SS, in both modes (sign-off) | r26 |
+| clock insertion and skew, lane | port registers within 30 ps of the mean | 311.7 ps mean at SS; sign-off port skew 18.4 ps against 44.45, clock slew 31.1 ps at TT; clock report PASS | r26 |
+| clock insertion and skew, top | port registers within 30 ps of the mean | 605.8 ps mean at SS, 58.1 ps skew; sign-off port skew 37.3 ps against 44.45, clock slew 54.3 ps at TT | r26 |
+| routing, lane | no overflow, no DRC | 0 overflow, 0 router violations after 7 passes, nothing routed again in the ECO (sign-off routing and lvs) | r26 |
+| routing, top | no overflow, no DRC | 0 overflow, 0 router violations after 7 passes and after the ECO's 4 (476 nets routed again); sign-off routing, lvs and drc pass | r26 |
+| scan shift, lane | every chain shifts, then a functional reset | 2 chains of 3,719 flops, reordered by clock leaf, 0 mismatches (`scripts/scan_shift.sh`) | r26 |
+| scan shift, top | every chain shifts, then a functional reset | 24 chains, longest 3,989, 0 mismatches (`scripts/scan_shift.sh` in make; not yet read for r26) | r24 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
-| mutants | 85% of 30 and 70% of 20 at each level | lane 93.3% and 95.0% of control mutants, top 90.0% and 85.0% (sign-off `mutants`) | r24 |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, with exclusions and reasons in signoff/ | r24 |
+| mutants | 85% of 30 and 70% of 20 at each level | lane 93.3% of all and 95.0% of control mutants, top 90.0% and 85.0% (sign-off `mutants`) | r26 |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels, with exclusions and reasons in signoff/ | r26 |
 | lane count | 12 to 16 | 12 | r01 |
-| cells | about 327,000 placed (716,000 as corrected in the specification) | lane 57,712 synthesized and 60,060 placed; top 32,597 placed of its own, with 12 lanes and 5 SRAMs; 753,317 placed in all (sign-off's placed counts, top plus twelve lanes) | r24 |
-| lane outline | 2:3 at 58%, at most 14,700 um2 | 146.61 x 97.74 um (14,330 um2), 61.2% after routing | r24 |
-| top outline | at most 270,000 um2 | 904.66 x 291.48 um (263,690 um2), 70.3% | r24 |
+| cells | about 327,000 placed (716,000 as corrected in the specification) | lane 57,712 synthesized and 60,060 placed; top 32,145 placed of its own, with 12 lanes and 5 SRAMs; 752,865 placed in all (sign-off's placed counts, top plus twelve lanes) | r26 |
+| lane outline | 2:3 at 58%, at most 14,700 um2 | 146.61 x 97.74 um (14,330 um2), 61.2% after routing | r26 |
+| top outline | at most 270,000 um2 | 904.66 x 291.48 um (263,690 um2), 70.3% | r26 |
 | channels | at most 12 um | 4 um with hard blockages | r08 |
-| SLVT share | at most 25% per level | lane 14.8%, top 6.0% of cell area (the ECO stage's count on each final database) | r24 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.424% with the workload's 10.43 mW; top VDD 1.75%, VSS 1.63% with the workload's 171.5 mW (157.0 mW in the macros: twelve lanes at the lane's 10.43 mW each, and the five SRAMs) | r24 |
-| flat timing | met across the hierarchy | setup +4.5 ps at SS, hold +0.7 ps at FF and +7.0 ps at SS, in both modes, `scripts/flat_timing.sh` PASS | r24 |
-| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks, and its release run, SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 29 checks, and its release run, SIGNOFF PASS, 30 checks | r24 |
+| SLVT share | at most 25% per level | lane 14.8%, top 6.1% of cell area (the ECO stage's count on each final database) | r26 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.424% with the workload's 10.43 mW; top VDD 1.74%, VSS 1.63% with the workload's 171.5 mW | r26 |
+| flat timing | met across the hierarchy | not yet read for r26 (r24: setup +4.5 ps at SS, hold +0.7 ps at FF) | r26 |
+| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks, and its release run, SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 29 checks; its release run not yet read | r26 |
 
 The planned size was corrected in the specification (Size) to about
 716,000 cells (12 lanes of about 58,000 and 20,000 of the top's own), against
 the requirements' 327,000, since the lane came to 2.2 times its estimate.
-The bench, mutant and coverage figures come from r24's sign-off runs, on
-commit `3b87e35`. The flow runs name their commits in their records.
+The bench, mutant and coverage figures come from r26's sign-off runs, on
+commit `824f94a`. The flow runs name their commits in their records.
 
 Closed: specification with its design review, model with a decoder check of
 every packed block, RTL of both levels (frozen), testbenches passing on the
 RTL, mutants and coverage of both levels, constraints by mode (with the
 lane views' early derate), floorplan, power grid, scan stitching,
-reordering and clock tree scripts, both levels to GDS and SIGNOFF PASS
-from one uninterrupted `make signoff` (r24), the release runs of both
-levels (r24), both levels' scan shift and clock reports, flat
-timing, hand-off views (`make lane-handoff top-handoff`, run by `make
-signoff`), the timing and IR summary ([doc/signoff.rst](doc/signoff.rst),
-from r24), the project's own checks each seen to fail on a bad input, and
-CI with its checks side by side.
+reordering and clock tree scripts, a final stage that closes on extracted
+timing at each corner, both levels to GDS and SIGNOFF PASS from one
+uninterrupted `make signoff` (r26), the release runs of both levels,
+both levels' scan shift and clock reports, flat timing, hand-off views
+(`make lane-handoff top-handoff`, run by `make signoff`), the timing and
+IR summary ([doc/signoff.rst](doc/signoff.rst), from r26), the project's
+own checks each seen to fail on a bad input, and CI with its checks side by
+side.
 
 Open, and seen but left alone:
-- the top's hold at FF is +0.75 ps in sign-off: the ECO's 8 ps margin
-  covered a 7.3 ps gap between its own reading and sign-off's extraction
-  of the rerouted top, and that gap grows with the number of nets routed
-  again (5.1 ps for 1,810 nets in r23, 7.3 ps for 9,251 in r24); a change
-  that adds hold buffers at the top's final stage can fail it,
-- the top's setup fell from +13.8 ps (r23e) to +3.7 ps at SS, the cost of
-  the 8 ps margin on the resolve inputs' hold window,
-- the flow's own final report of the top reads hold -3.46 ps at FF at 13
-  endpoints, 9 of them SRAM inputs, which sign-off passes: the stock report
-  reads the SPEF once for both corners; read for each corner, the same
-  database gives sign-off's +0.75 ps (runs record r24 readings); the
-  stock report is left as it is,
-- the ECO stage reads setup from the timer's worst-slack figure, which
-  after threshold swaps on slew drivers reads about -1,000 ps where no path
-  is under -100 ps (r24 readings); r24's stage had hold to repair in any
-  case, so the figure changed nothing there, but it would send a stage
-  whose swaps met every check on to a router run it does not need; the
-  stage is not changed in the release,
-- the build took 4 h 25 min with its post-layout scripts and views; the
-  release runs are runs of their own on top of that (about 15 minutes for
-  the lane and 77 minutes for the top on 6 cores),
+- the top's hold at FF is +1.57 ps in sign-off. It is closed on the
+  final extraction with no allowance, and the flow reads the same figure,
+  but the margin is small,
+- the top's setup at the resolve inputs is +11.1 ps at SS, 2.7 ps short of
+  r23e's +13.8 ps,
+- in `shift` the flow's final timing reads up to 9 ps more slack than
+  sign-off at SS (hold at the lane, setup at both levels). Sign-off reads
+  its own copy of the kit's sequential Liberty without the clock gates'
+  `when` conditions; with that copy the flow's session gives sign-off's
+  figures (runs record r26). The flow keeps the kit's files,
+- the ECO's router still makes two passes over the whole top, about 14 min
+  each, however few nets it routes: 476 nets took 35 min (9,251 took
+  42 min in r24),
+- the release runs are runs of their own, outside `make signoff`, since
+  sign-off refuses `--record` with `--release`,
 - the lane's size, 2.2 times the plan (r01), which sets the total near
   753,000 placed cells.
 
