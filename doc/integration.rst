@@ -69,7 +69,7 @@ for the top the lane's timing models), not when only a date does.
 Outline and pins
 ----------------
 
-The macro is a rectangle of 904.66 x 291.48 um (263,690 um2) in r24. Its
+The macro is a rectangle of 904.66 x 291.48 um (263,690 um2) in r26. Its
 width and height follow from the lane abstract, six lanes a row with 4 um
 channels and the 92 um spine between the two rows, so a rebuilt lane moves
 them. The specification caps the die at 270,000 um2. Its cells and SRAMs
@@ -152,8 +152,8 @@ The specification allows 3% of static drop on each rail, from these feed
 points down to the cells. It is split as 0.5% inside the lane and 2.5% at
 the top, because the two drops add. The chip's own drop above M9, in the
 bumps and the package, is not part of that budget. The lane's drop is
-0.424% in r24. The top's drop with the workload's activity is 1.75% on
-``VDD`` and 1.63% on ``VSS`` (r24, sign-off's drop check).
+0.424% in r26. The top's drop with the workload's activity is 1.74% on
+``VDD`` and 1.63% on ``VSS`` (r26, sign-off's drop check).
 
 Clock
 -----
@@ -169,21 +169,21 @@ registers, not from the ``clk`` pin. The chip's clock tree must therefore
 deliver the edge to the ``clk`` pin early by the macro's insertion delay,
 so that the resolve unit and the memory interface are clocked together
 with the macro's registers. The figures to balance against are those of
-the release build r24 (the top's clock report, ``scripts/clock_report.tcl``,
+the release build r26 (the top's clock report, ``scripts/clock_report.tcl``,
 on the flow's extraction, over its 6,460 register clock pins; the mean at
 TT is sign-off's):
 
 ======  ==============  ==================  =======
 corner  mean insertion  range               skew
 ======  ==============  ==================  =======
-SS      606.2 ps        585.0 to 643.4 ps   58.5 ps
-TT      456.9 ps        not reported
-FF      374.3 ps        355.8 to 410.0 ps   54.3 ps
+SS      605.8 ps        585.0 to 643.1 ps   58.1 ps
+TT      456.6 ps        not reported
+FF      374.0 ps        355.8 to 409.9 ps   54.1 ps
 ======  ==============  ==================  =======
 
-In r24 the clock report finds every register behind the resolve and block
-ports within 30 ps of the mean, as the plan asks: 18.2 ps at worst at the
-resolve port at SS, 12.2 ps at the block port. The top's timing views in
+In r26 the clock report finds every register behind the resolve and block
+ports within 30 ps of the mean, as the plan asks: 18.1 ps at worst at the
+resolve port at SS, 7.5 ps at the block port. The top's timing views in
 build/handoff/ (``make top-handoff``), written from the final database,
 carry the clock arcs that these figures describe.
 
@@ -201,8 +201,8 @@ when the first resolve beat can follow are given in :doc:`interface`
 The constraints bound the path from the ``rst_n`` pin to the synchronizer
 at one period, ignoring clock latency, and check no removal or hold on it.
 The chip may therefore drive ``rst_n`` from any clock domain, as long as it
-stays low for the cycles that the interface asks for. In r24 that path has
-397.6 ps of recovery slack at SS (sign-off).
+stays low for the cycles that the interface asks for. In r26 that path has
+397.7 ps of recovery slack at SS (sign-off).
 
 Scan
 ----
@@ -210,7 +210,7 @@ Scan
 The macro is full scan with 2N = 24 chains. Chain k runs from
 ``scan_in[k]`` through its spine segment and then through lane k/2 to
 ``scan_out[k]``, and chains 0 to 11 have their pins on the west edge and
-chains 12 to 23 on the east. In r24 the longest chain holds 3,989 flops,
+chains 12 to 23 on the east. In r26 the longest chain holds 3,989 flops,
 and the scan shift simulation of the final netlists shifts all 24 without a
 mismatch. Each scan flop passes the chain on from its inverted
 output, so a chain with an odd number of flops delivers its data inverted.
@@ -229,10 +229,10 @@ A functional reset must follow every shift before traffic starts.
 
 ``scripts/scan_shift.sh astc_encoder`` traces the chains of the final
 netlists in OpenROAD, shifts a pattern through every chain in Icarus and
-then releases a functional reset. On r24 it passed with no mismatch on
+then releases a functional reset. On r26 it passed with no mismatch on
 any of the 24 chains (longest 3,989 flops). On r14 ``rsv_ready`` and
 ``blk_valid`` were seen low four cycles after the release; that line of
-its output was not read again on r24.
+its output was not read again on r26.
 
 Port timing
 -----------
@@ -259,11 +259,12 @@ In ``func`` sign-off holds ``scan_en`` low, and in ``shift`` it holds it
 high. The resolve port leaves 284 ps inside the macro for its capture and
 for ``rsv_ready``, and the block port 462 ps.
 
-In r24 (sign-off) setup and hold are met at every port in both modes and
-at every corner. The closest are the resolve inputs' setup at SS, +3.7 ps
-at ``rsv_data[99]``, ``rsv_ready``'s output setup, +130.5 ps at SS, and
-``scan_out[0]``'s output hold, +46.3 ps at FF; the worst hold inside the
-macro is +0.75 ps at FF on a scan path of the spine. The slack of
+In r26 (sign-off) setup and hold are met at every port in both modes and
+at every corner. The closest are the resolve inputs' setup at SS, +11.1 ps
+at ``rsv_kind[0]``, their hold at FF, +1.7 ps at ``rsv_data[30]``,
+``rsv_ready``'s output setup, +134.7 ps at SS, and ``scan_out[0]``'s
+output hold, +47.2 ps at FF. The worst hold inside the
+macro is +1.57 ps at FF on a scan path of the spine. The slack of
 every port group is in :doc:`signoff`.
 
 Power
@@ -272,7 +273,7 @@ Power
 =========  ============  ===========================================  ======
 mode       level         power                                        run
 =========  ============  ===========================================  ======
-``func``   astc_lane     10.43 mW, sign-off's power check on the      r24
+``func``   astc_lane     10.43 mW, sign-off's power check on the      r26
                          workload's activity
 ``func``   astc_encoder  171.5 mW on the workload (10.9 us), of       r24
                          which 157.0 mW in the macros: the twelve
@@ -281,6 +282,9 @@ mode       level         power                                        run
                          an estimate); 6.8 mW in the clock network
 ``shift``  both          not measured
 =========  ============  ===========================================  ======
+
+In r26 sign-off's power check gives the same totals, 10.43 mW at the lane
+and 171.5 mW at the top; the top's split was not read again.
 
 For the drop analysis each 256x128 SRAM is taken at 4 mW and each 256x32
 SRAM at 2 mW, 16 mW for the five, as the specification sets, because their

@@ -247,3 +247,103 @@ Pictures
 Both were drawn by ``scripts/final_picture.sh`` from r26's final top (18 s,
 0.5 GB), as ``make pictures-final`` draws them. In the close-up, some of
 the resolve port's registers sit east of the second tile bank.
+
+Post-layout scripts and the end of the build
+--------------------------------------------
+
+make's post-layout scripts and the hand-off views followed the top's
+sign-off under the top's turn lock:
+
+.. code-block:: text
+
+   scan_shift astc_lane: PASS
+   clock_report astc_lane: PASS
+   SCAN SHIFT PASS: 24 chains, longest 3989
+   scan_shift astc_encoder: PASS
+   mode   corner check    slack_ps  endpoint
+   func   slow  setup        11.2  u_rsv_port.beat_kind[0]$_DFF_P_/D
+   func   slow  hold          3.4  gen_spine[5].u_stage.tex_index_out[5]$_DFF_P_/SI
+   func   fast  hold          1.6  gen_spine[5].u_stage.data_b[25]$_DFF_P_/SI
+   shift  slow  setup      5256.0  u_reset_pipeline.u_reset_sync.stage_1$_DFF_PN0_/RESETN
+   flat_timing: PASS
+   insertion slow       6460    585.0    605.8    643.1     58.1
+   rsv_      slow        132    -18.1     30.0  u_rsv_port.beat_data[66]$_DFF_P_
+   clock_report astc_encoder: PASS
+
+make ended at 05:34:21, 4 h 39 min 19 s after it began, with exit status
+0 (``/usr/bin/time``: largest process 20.6 GB). r24 took 4 h 25 min. The
+top's scan shift and the hand-off views ran beside the top's release run
+(below), and the top's scan shift took about 26 min.
+
+==========================  ======================  =========================
+step                        lane                    top
+==========================  ======================  =========================
+synthesis to placement      11 min 17 s             21 min 12 s
+tree                        4 min 17 s              2 min 42 s
+global route                9 min 14 s              11 min 7 s
+detailed route              51 min 53 s, 19.7 GB    49 min 27 s, 15.1 GB
+ECO stage                   2 min 45 s (2 swaps,    40 min (52 swaps, 6 hold
+                            one round)              buffers, 476 nets routed
+                                                    again in 34 min 52 s,
+                                                    two rounds)
+fill, final reports,        about 8 min             about 9 min
+timing sessions, GDS
+sign-off (recorded)         02:23 to 02:36, 6       03:31 to 04:38, 8 cores
+                            cores
+==========================  ======================  =========================
+
+The steps' times come from their logs (``scripts/stage_times.py``) and, for
+the ECO and the timing sessions, from the dates of their logs.
+
+Release runs
+------------
+
+The lane's release run, ``signoff run --release -j 6 -D variant=r26
+signoff/astc_lane.toml --out build/release/astc_lane`` (the lane's line of
+``make release``), ran by hand beside the top's ECO, 03:05 to 03:21
+(15 min 23 s, 8.1 GB):
+
+.. code-block:: text
+
+   SIGNOFF PASS astc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with ``"release": true`` in its report.json. The top's release run, the
+top's line of ``make release`` on 6 cores without the turn lock, started at
+04:38, right after the recorded run, beside make's post-layout scripts.
+Its processes were given an OOM score of 1000, so that a shortage of
+memory would stop the release run and not make. Memory came down to 7 GB
+free at 04:47.
+It was still running when this record was written.
+
+What changed from r24
+---------------------
+
+==========================================  ==================  ==================
+figure                                      r24 (release 1.0)   r26 (release 1.1)
+==========================================  ==================  ==================
+top setup at SS (sign-off)                  +3.7 ps             +11.1 ps
+top hold at FF (sign-off)                   +0.75 ps            +1.57 ps
+ECO hold allowance                          8 ps                none (port offset
+                                                                0.23 ps)
+ECO: threshold swaps, hold buffers          291, 337            52, 6
+nets routed again in the ECO                9,251               476
+ECO stage                                   47 min              40 min
+flow's final report, top hold at FF         -3.46 ps            +1.57 ps
+flow's final timing against sign-off        not made            equal in func
+top placed cells of its own                 32,597              32,145
+lane setup, hold (sign-off)                 +12.9, +8.6 ps      +12.9, +8.6 ps
+make signoff                                4 h 25 min          4 h 39 min
+==========================================  ==================  ==================
+
+Not checked
+-----------
+
+The top's worst hold at FF, +1.57 ps, sits on the spine scan path that
+was also r24's worst. The stage closes it on extraction, but no margin
+beyond that stands behind it. The resolve window's setup, +11.06 ps, did
+not come back to r23e's +13.8 ps, and the loss was not broken down
+between the hold repair and the extracted wires. The ECO's router still
+makes two passes over the whole top (about 14 min each) for a few hundred
+nets, and that was not worked on. The flow's shift-mode figures differ
+from sign-off's by the Liberty copy described above. CI was not run on
+this commit in this record.

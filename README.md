@@ -37,10 +37,12 @@ Release 1.0 is the build of commit `3b87e35` (r24): SIGNOFF PASS at both
 levels, with setup +12.9 ps and hold +8.6 ps at the lane and setup
 +3.7 ps and hold +0.75 ps at the top, and its release runs passed.
 
-make's post-layout scripts of the top (scan shift, flat timing, clock
-report), the hand-off views and the top's release run were still running
-when this README was written; the lane's post-layout scripts and its
-release run (SIGNOFF PASS, 28 checks) pass.
+make's post-layout scripts all pass at both levels: scan shift, the clock
+reports and flat timing of the assembled macro (setup +11.2 ps at SS, hold
++1.6 ps at FF). make ended with exit status 0 after 4 h 39 min, and the
+hand-off views of both levels are in build/handoff/. The release runs on
+the same databases (`signoff run --release`, the two lines of
+`make release`) pass at the lane (SIGNOFF PASS, 28 checks); the top's was running when this README was written.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -49,11 +51,11 @@ release run (SIGNOFF PASS, 28 checks) pass.
 | clock, top, SS, 5% OCV | 889 ps | +11.1 ps at SS (the resolve input `rsv_kind[0]`), +89.3 at TT, +130.6 at FF, extracted (sign-off) | r26 |
 | hold, top | 0 ps | +1.57 ps at FF (a spine scan path), +5.2 ps at TT, +3.2 ps at SS, in both modes (sign-off) | r26 |
 | clock insertion and skew, lane | port registers within 30 ps of the mean | 311.7 ps mean at SS; sign-off port skew 18.4 ps against 44.45, clock slew 31.1 ps at TT; clock report PASS | r26 |
-| clock insertion and skew, top | port registers within 30 ps of the mean | 605.8 ps mean at SS, 58.1 ps skew; sign-off port skew 37.3 ps against 44.45, clock slew 54.3 ps at TT | r26 |
+| clock insertion and skew, top | port registers within 30 ps of the mean | 605.8 ps mean at SS, 58.1 ps skew; sign-off port skew 37.3 ps against 44.45, clock slew 54.3 ps at TT; clock report PASS, port registers within 18.1 ps of the mean | r26 |
 | routing, lane | no overflow, no DRC | 0 overflow, 0 router violations after 7 passes, nothing routed again in the ECO (sign-off routing and lvs) | r26 |
 | routing, top | no overflow, no DRC | 0 overflow, 0 router violations after 7 passes and after the ECO's 4 (476 nets routed again); sign-off routing, lvs and drc pass | r26 |
 | scan shift, lane | every chain shifts, then a functional reset | 2 chains of 3,719 flops, reordered by clock leaf, 0 mismatches (`scripts/scan_shift.sh`) | r26 |
-| scan shift, top | every chain shifts, then a functional reset | 24 chains, longest 3,989, 0 mismatches (`scripts/scan_shift.sh` in make; not yet read for r26) | r24 |
+| scan shift, top | every chain shifts, then a functional reset | 24 chains, longest 3,989, 0 mismatches (`scripts/scan_shift.sh` in make) | r26 |
 | 6x6 throughput | at most 144 cycles a block | 140 | bench `workload` |
 | 4x4 throughput | at most 80 cycles a block | 80 | bench `workload` |
 | mutants | 85% of 30 and 70% of 20 at each level | lane 93.3% of all and 95.0% of control mutants, top 90.0% and 85.0% (sign-off `mutants`) | r26 |
@@ -65,8 +67,8 @@ release run (SIGNOFF PASS, 28 checks) pass.
 | channels | at most 12 um | 4 um with hard blockages | r08 |
 | SLVT share | at most 25% per level | lane 14.8%, top 6.1% of cell area (the ECO stage's count on each final database) | r26 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.424% with the workload's 10.43 mW; top VDD 1.74%, VSS 1.63% with the workload's 171.5 mW | r26 |
-| flat timing | met across the hierarchy | not yet read for r26 (r24: setup +4.5 ps at SS, hold +0.7 ps at FF) | r26 |
-| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks, and its release run, SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 29 checks; its release run not yet read | r26 |
+| flat timing | met across the hierarchy | setup +11.2 ps at SS, hold +1.6 ps at FF and +3.4 ps at SS, in both modes, `scripts/flat_timing.sh` PASS | r26 |
+| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks, and its release run, SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 29 checks (its release run was running when this README was written) | r26 |
 
 The planned size was corrected in the specification (Size) to about
 716,000 cells (12 lanes of about 58,000 and 20,000 of the top's own), against
