@@ -313,7 +313,13 @@ top's line of ``make release`` on 6 cores without the turn lock, started at
 Its processes were given an OOM score of 1000, so that a shortage of
 memory would stop the release run and not make. Memory came down to 7 GB
 free at 04:47.
-It was still running when this record was written.
+It ended after 1:29:52 (largest process 15.5 GB):
+
+.. code-block:: text
+
+   SIGNOFF PASS astc_encoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``"release": true`` in its report.json.
 
 What changed from r24
 ---------------------
@@ -346,4 +352,4 @@ between the hold repair and the extracted wires. The ECO's router still
 makes two passes over the whole top (about 14 min each) for a few hundred
 nets, and that was not worked on. The flow's shift-mode figures differ
 from sign-off's by the Liberty copy described above. CI was not run on
-this commit in this record.
+these commits in this record.

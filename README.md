@@ -42,7 +42,7 @@ reports and flat timing of the assembled macro (setup +11.2 ps at SS, hold
 +1.6 ps at FF). make ended with exit status 0 after 4 h 39 min, and the
 hand-off views of both levels are in build/handoff/. The release runs on
 the same databases (`signoff run --release`, the two lines of
-`make release`) pass at the lane (SIGNOFF PASS, 28 checks); the top's was running when this README was written.
+`make release`) give SIGNOFF PASS at both levels (lane: 28 checks; top: 30 checks, both with `"release": true`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,7 +68,7 @@ the same databases (`signoff run --release`, the two lines of
 | SLVT share | at most 25% per level | lane 14.8%, top 6.1% of cell area (the ECO stage's count on each final database) | r26 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.424% with the workload's 10.43 mW; top VDD 1.74%, VSS 1.63% with the workload's 171.5 mW | r26 |
 | flat timing | met across the hierarchy | setup +11.2 ps at SS, hold +1.6 ps at FF and +3.4 ps at SS, in both modes, `scripts/flat_timing.sh` PASS | r26 |
-| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks, and its release run, SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 29 checks (its release run was running when this README was written) | r26 |
+| DRC, LVS, sign-off | SIGNOFF PASS per level | lane: SIGNOFF PASS, 27 checks, and its release run, SIGNOFF PASS, 28 checks; top: SIGNOFF PASS, 29 checks, and its release run, SIGNOFF PASS, 30 checks | r26 |
 
 The planned size was corrected in the specification (Size) to about
 716,000 cells (12 lanes of about 58,000 and 20,000 of the top's own), against
