@@ -59,9 +59,11 @@ The build
 
 ``make -k -j2 signoff FLOW_VARIANT=r26`` from an empty build folder on a
 new machine, on commit ``824f94a``, started 00:55:02 UTC, lane on 8
-threads and top on 7. The commits made while it ran touched only the
-runs record, the README, the documents and the picture scripts; none
-changed a file that the build reads.
+threads and top on 7. The commits made while it ran touched the runs
+record, the README, the documents and the picture scripts. Of the files
+that the build reads, only the Makefile changed, by a new
+``pictures-final`` target (``c3de9b5``) that ``make signoff`` does not run,
+and make had read the Makefile when it started.
 
 The lane
 --------

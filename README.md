@@ -22,8 +22,10 @@ resolve port and the tile buffer, is in
 
 ## Status
 
-Release 1.1 is the build of commit `824f94a` (r26); the records and this
-README landed after it, in commits that change no file the build reads.
+Release 1.1 is the build of commit `824f94a` (r26). The records, this
+README and the picture scripts landed after it. Of the files the build
+reads, only the Makefile changed (c3de9b5, a new `pictures-final` target,
+which `make signoff` does not run).
 Both levels are **signed off** from one uninterrupted
 `make -k -j2 signoff FLOW_VARIANT=r26` from an empty build folder on that
 commit (runs record r26): SIGNOFF PASS at the lane (27 checks) and at the
