@@ -125,18 +125,51 @@ module astc_lane (
         end
     end
 
-    always @(posedge clk) begin
-        if (load_in) begin
-            next_index <= in_cand_index;
-            next_word <= in_word;
-        end
-        if (round_start) begin
-            run_index <= next_index;
-            run_word <= next_word;
-            run_footprint <= in_footprint;
-            run_tag <= in_tag;
-        end
+    wire next_clk;
+    wire run_clk;
+
+    clock_gate u_next_gate (
+        .clk         (clk),
+        .enable      (load_in),
+        .test_enable (scan_en),
+        .gated_clk   (next_clk)
+    );
+
+    always @(posedge next_clk) begin
+        next_index <= in_cand_index;
+        next_word <= in_word;
     end
+
+    clock_gate u_run_gate (
+        .clk         (clk),
+        .enable      (round_start),
+        .test_enable (scan_en),
+        .gated_clk   (run_clk)
+    );
+
+    always @(posedge run_clk) begin
+        run_index <= next_index;
+        run_word <= next_word;
+        run_footprint <= in_footprint;
+        run_tag <= in_tag;
+    end
+
+    // Mode decode
+    // The decode's five stages only change in the five cycles after a new
+    // descriptor is taken, and nothing reads them before the round's pass 2.
+    reg [4:0] mode_update;
+    wire      modes_clk;
+
+    always @(posedge clk) begin
+        mode_update <= {mode_update[3:0], round_start};
+    end
+
+    clock_gate u_modes_gate (
+        .clk         (clk),
+        .enable      (|mode_update),
+        .test_enable (scan_en),
+        .gated_clk   (modes_clk)
+    );
 
     wire       mode_valid;
     wire [4:0] color_range;
@@ -155,7 +188,7 @@ module astc_lane (
     wire [3:0] active;
 
     lane_modes u_modes (
-        .clk          (clk),
+        .clk          (modes_clk),
         .word         (run_word),
         .footprint    (run_footprint),
         .valid        (mode_valid),
@@ -232,6 +265,8 @@ module astc_lane (
 
     lane_partition u_partition (
         .clk            (clk),
+        .start_clk      (run_clk),
+        .scan_en        (scan_en),
         .round_start    (round_start),
         .two_partitions (two_partitions),
         .seed           (next_word[10:1]),
@@ -320,6 +355,21 @@ module astc_lane (
     end
 
     // Gap 1 and projections
+    // The moments change with every texel of pass 1, while the axis unit only
+    // reads them from the end of pass 1 to the end of pass 2. They reach its
+    // dot units through logic alone, so they are held at zero in between to
+    // keep the multipliers still.
+    reg moments_final;
+
+    always @(posedge clk) begin
+        if (reset)
+            moments_final <= 1'b0;
+        else if (p1_valid[4] && p1_last[4])
+            moments_final <= 1'b1;
+        else if (round_start)
+            moments_final <= 1'b0;
+    end
+
     wire        axis_busy;
     wire        axis_clk;
     wire [24:0] projection;
@@ -339,9 +389,9 @@ module astc_lane (
         .live              (run_valid),
         .start             (p1_valid[4] && p1_last[4]),
         .active            (active),
-        .count             (moment_count),
-        .sums              (moment_sums),
-        .products          (moment_products),
+        .count             (moment_count & {12{moments_final}}),
+        .sums              (moment_sums & {112{moments_final}}),
+        .products          (moment_products & {440{moments_final}}),
         .project_next      (p2_valid[9]),
         .project_partition (p2_partition[9]),
         .project_texel     (p2_late[9]),
@@ -642,12 +692,19 @@ module astc_lane (
         end
     end
 
-    always @(posedge clk) begin
-        if (round_end) begin
-            res_error <= round_hit ? total : 24'd0;
-            res_index <= hold_index;
-            res_tag <= hold_tag;
-        end
+    wire result_fields_clk;
+
+    clock_gate u_result_fields_gate (
+        .clk         (clk),
+        .enable      (round_end),
+        .test_enable (scan_en),
+        .gated_clk   (result_fields_clk)
+    );
+
+    always @(posedge result_fields_clk) begin
+        res_error <= round_hit ? total : 24'd0;
+        res_index <= hold_index;
+        res_tag <= hold_tag;
     end
 
     // Result register

@@ -1,6 +1,8 @@
 // Two-partition selection: the seed hash once per round, then one texel a cycle
 module lane_partition (
     input  wire       clk,
+    input  wire       start_clk,
+    input  wire       scan_en,
     input  wire       round_start,
     input  wire       two_partitions,
     input  wire [9:0] seed,
@@ -20,20 +22,34 @@ module lane_partition (
     reg  [31:0] product_high;
     reg  [9:0]  seed_a;
 
-    always @(posedge clk) begin
-        if (round_start) begin
-            product_low <= {26'd0, hash_input[5:0]} * HASH_FACTOR;
-            product_high <= ({27'd0, hash_input[10:6]} * HASH_FACTOR) << 6;
-            seed_a <= seed;
-        end
+    always @(posedge start_clk) begin
+        product_low <= {26'd0, hash_input[5:0]} * HASH_FACTOR;
+        product_high <= ({27'd0, hash_input[10:6]} * HASH_FACTOR) << 6;
+        seed_a <= seed;
     end
+
+    // Stages B and C take their new values in the two cycles after the
+    // round start, and are first read in the third.
+    reg [1:0] hash_update;
+    wire      hash_clk;
+
+    always @(posedge clk) begin
+        hash_update <= {hash_update[0], round_start};
+    end
+
+    clock_gate u_hash_gate (
+        .clk         (clk),
+        .enable      (|hash_update),
+        .test_enable (scan_en),
+        .gated_clk   (hash_clk)
+    );
 
     // Hash stage B
     wire [31:0] mixed_b = product_low + product_high;
     reg  [31:0] hash_b;
     reg  [9:0]  seed_b;
 
-    always @(posedge clk) begin
+    always @(posedge hash_clk) begin
         hash_b <= mixed_b ^ (mixed_b >> 5);
         seed_b <= seed_a;
     end
@@ -54,7 +70,7 @@ module lane_partition (
     reg [5:0]  offset_a;
     reg [5:0]  offset_b;
 
-    always @(posedge clk) begin
+    always @(posedge hash_clk) begin
         nibbles <= random[15:0];
         first_shift <= shift_1;
         second_shift <= shift_2;

@@ -19,6 +19,11 @@ sdc = ["constraints/astc_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/astc_lane.shift.sdc"]
 
+# Power on the workload's activity run: 15% under release 1.1's 10.43 mW
+[[goal]]
+figure = "power_mw"
+max = 8.87
+
 # Lane ports are registered on both sides, with the spine flop at most
 # 50 um away, so the outside takes 40% of the period each way.
 [[timing.port]]

@@ -11,10 +11,36 @@
 # clock gate or none, whose registers are clocked within 8 ps of the mean (r16: the texel port's input registers,
 # up to 27.5 ps late).
 
-set pad_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pad_cell BUFx12f_ASAP7_75t_L
+if {[info exists ::env(CLOCK_PAD_CELL)]} {
+    set pad_cell $::env(CLOCK_PAD_CELL)
+}
+set pad_master [[ord::get_db] findMaster $pad_cell]
+if {$pad_master eq "NULL"} {
+    error "port_clock_balance: no cell $pad_cell"
+}
 set pad_delay 15.0
 set pad_from 10.0
 set block [ord::get_db_block]
+
+# The tree builder's delay buffers drive one light load each and run on
+# every cycle, so a small buffer takes their place: its delay into its own
+# small input is within a few picoseconds of the tree buffer's, and the pads
+# below make up the rest.
+if {[info exists ::env(CLOCK_DELAY_CELL)]} {
+    set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+    if {$delay_master eq "NULL"} {
+        error "port_clock_balance: no cell $::env(CLOCK_DELAY_CELL)"
+    }
+    set resized 0
+    foreach inst [$block getInsts] {
+        if {[string match delaybuf_* [$inst getName]]} {
+            $inst swapMaster $delay_master
+            incr resized
+        }
+    }
+    puts "port_clock_balance: $resized delay buffers of the tree taken to $::env(CLOCK_DELAY_CELL)"
+}
 
 proc register_arrivals {} {
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
