@@ -131,6 +131,19 @@ gap 2     endpoints, swap, color and weight ranks, unquantized grid weights
 pass 3    infill, interpolation, squared error, 24-bit sum, early abort
 ========  ==================================================================
 
+Each register group of the lane sits behind a clock gate that opens only
+in the cycles that load it. A pass's pipeline runs while that pass is in
+flight, and a store of one entry per texel or grid point takes its own gate
+for each entry. The descriptors load on a load or at a round start, the
+mode decode in the five cycles after a round start, the partition hash in
+the three cycles from it, and the result fields at the round's end. The
+moments change with every texel of pass 1 but reach the axis unit's dot
+units through logic alone, so the lane holds them at zero from a round's
+start until its last pass-1 moment is summed, which keeps the multipliers
+still while the moments are summed. About 350 registers of the lane stay on
+the ungated clock: valid bits, counters and state, the port registers, the
+pass-3 context and the best-error bound.
+
 The error loop (accumulator, add and compare with the best error) is one
 cycle and sets the lane's critical path. Every other per-texel operation is
 pipelined. The result register is written when a round ends with a result
