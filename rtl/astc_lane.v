@@ -358,17 +358,32 @@ module astc_lane (
     // The moments change with every texel of pass 1, while the axis unit only
     // reads them from the end of pass 1 to the end of pass 2. They reach its
     // dot units through logic alone, so they are held at zero in between to
-    // keep the multipliers still.
-    reg moments_final;
+    // keep the multipliers still. The hold bit has a copy for each slice of
+    // 71 moment bits, since one flop for all 564 needs two buffer stages
+    // ahead of the dot units.
+    wire [563:0] moments = {moment_products, moment_sums, moment_count};
+    wire [563:0] moments_held;
 
-    always @(posedge clk) begin
-        if (reset)
-            moments_final <= 1'b0;
-        else if (p1_valid[4] && p1_last[4])
-            moments_final <= 1'b1;
-        else if (round_start)
-            moments_final <= 1'b0;
-    end
+    genvar h;
+    generate
+        for (h = 0; h < 8; h = h + 1) begin : g_moments_hold
+            localparam LOW = 71 * h;
+            localparam WIDTH = (h == 7) ? 564 - LOW : 71;
+            reg moments_final;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset)
+                    moments_final <= 1'b0;
+                else if (p1_valid[4] && p1_last[4])
+                    moments_final <= 1'b1;
+                else if (round_start)
+                    moments_final <= 1'b0;
+            end
+
+            assign moments_held[LOW +: WIDTH] = moments[LOW +: WIDTH] & {WIDTH{moments_final}};
+        end
+    endgenerate
 
     wire        axis_busy;
     wire        axis_clk;
@@ -389,9 +404,9 @@ module astc_lane (
         .live              (run_valid),
         .start             (p1_valid[4] && p1_last[4]),
         .active            (active),
-        .count             (moment_count & {12{moments_final}}),
-        .sums              (moment_sums & {112{moments_final}}),
-        .products          (moment_products & {440{moments_final}}),
+        .count             (moments_held[11:0]),
+        .sums              (moments_held[123:12]),
+        .products          (moments_held[563:124]),
         .project_next      (p2_valid[9]),
         .project_partition (p2_partition[9]),
         .project_texel     (p2_late[9]),

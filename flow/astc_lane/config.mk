@@ -55,11 +55,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/check_placed.tcl
 
 # clock tree
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-# The tree builder's delay buffers and the pads ahead of the gates run on
-# every cycle with almost no load: in r26 its 54 and the flow's 32 drew
-# 0.78 mW of the lane's 3.39 mW of clock power. Both take a four-times buffer
-# (flow/scripts/port_clock_balance.tcl).
-export CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+# The pads ahead of the gates run on every cycle with almost no load: in
+# r26 the flow's 32 twelve-times pads drew 0.24 mW. They take a four-times
+# buffer (flow/scripts/port_clock_balance.tcl). The tree builder's own delay
+# buffers stay as built: taken to the same cell in r28, the ungated
+# registers' root chain of eight grew to 185 ps at SS, and repair after the
+# tree ended at -26.6 ps.
 export CLOCK_PAD_CELL = BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl

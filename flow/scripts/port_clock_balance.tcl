@@ -23,25 +23,6 @@ set pad_delay 15.0
 set pad_from 10.0
 set block [ord::get_db_block]
 
-# The tree builder's delay buffers drive one light load each and run on
-# every cycle, so a small buffer takes their place: its delay into its own
-# small input is within a few picoseconds of the tree buffer's, and the pads
-# below make up the rest.
-if {[info exists ::env(CLOCK_DELAY_CELL)]} {
-    set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
-    if {$delay_master eq "NULL"} {
-        error "port_clock_balance: no cell $::env(CLOCK_DELAY_CELL)"
-    }
-    set resized 0
-    foreach inst [$block getInsts] {
-        if {[string match delaybuf_* [$inst getName]]} {
-            $inst swapMaster $delay_master
-            incr resized
-        }
-    }
-    puts "port_clock_balance: $resized delay buffers of the tree taken to $::env(CLOCK_DELAY_CELL)"
-}
-
 proc register_arrivals {} {
     set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
     if {![dict exists $latencies clk]} {
