@@ -58,10 +58,19 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 # The pads ahead of the gates run on every cycle with almost no load: in
 # r26 the flow's 32 twelve-times pads drew 0.24 mW. They take a four-times
 # buffer (flow/scripts/port_clock_balance.tcl). The tree builder's own delay
-# buffers stay as built: taken to the same cell in r28, the ungated
-# registers' root chain of eight grew to 185 ps at SS, and repair after the
-# tree ended at -26.6 ps.
+# buffers stay as built: taken to the same cell in r28, they clocked the
+# ungated registers 24 ps later at SS, and repair after the tree ended at
+# -26.6 ps.
 export CLOCK_PAD_CELL = BUFx4f_ASAP7_75t_L
+# The tree builder's arguments in full (they replace CTS_BUF_LIST). Clock
+# gates are clustered twelve to a leaf buffer and no dummy loads are added
+# for balance: on r30's placement (r31) the tree then had 13 leaf buffers
+# over the gates against 36, 36 delay buffers against 50 and 29 pads against
+# 52, and the flow's estimate of the clock network with the workload's
+# activity fell from 3.01 to 2.32 mW (r26's tree: 3.42 mW). Setup after the
+# tree's repair was +12.7 ps against +20.1, with 1,465 hold buffers against
+# 652.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -macro_clustering_size 12 -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 # Clock gates' branches padded to the ungated registers, and port registers
