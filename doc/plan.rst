@@ -230,6 +230,13 @@ buffer, which drives the root of the column's register tree and the root of
 its clock gates. The tree builder builds only the register trees and the
 gated trees below those roots.
 
+Inside a lane, the tree builder hangs up to twelve clock gates on one leaf
+buffer and adds no dummy loads, since the gates' branches are padded after
+the tree anyway: each gate's branch is padded with four-times clock buffers
+to the arrival at the ungated registers, and the port registers to the mean
+arrival. The lane's tree thus carries about 360 ungated registers and 150
+gates behind its root.
+
 Each lane's registers sit behind its own insertion delay (about 345 ps at
 the slow corner), so the top's registers must be clocked that much after
 the lane pins. After the tree is built, the column buffers are first padded

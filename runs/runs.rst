@@ -306,6 +306,51 @@ WNS and TNS are setup figures in ps.
      - 0
      - 0 after 7 router passes (49 min) and after the ECO's 4; drc and lvs pass
      - 32,145 placed cells of its own, 70.3% utilization; 752,865 with the lanes
+   * - :doc:`r27_lane_power`
+     - astc_lane
+     - power by unit, gate, ungated register, tree level and logic cone from r26's sign-off run; a tree trial (delay buffers derated) stopped in the tree's repair
+     - -131.1 where the tree's repair began, at a gate's enable (r26: -76.6), stopped
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r28_lane_power_build`
+     - astc_lane
+     - clean build of ``5d7768c`` (register gating, held moments, delay buffers and pads on four-times cells), stopped at the lane's global route
+     - -26.6 after the tree's repair, -25.1 in global route's repair (r26: +20.2 after the tree)
+     - -586.7 after the tree
+     - +15 (repair margin)
+     -
+     -
+     -
+   * - :doc:`r30_lane_power_runs`
+     - astc_lane
+     - r29: ``4b7b5ce`` without the held moments, tree, then stopped; flow power estimate at the tree clock 3.10, registers 2.89 mW (r26: 3.42, 3.33)
+     - +18.0 after the tree's repair
+     -
+     - +15 (931 hold buffers)
+     -
+     -
+     -
+   * - :doc:`r30_lane_power_runs`
+     - astc_lane
+     - r30: ``4b7b5ce``, lane only, routed and in its final stage when the machine was shut down; estimate at the tree clock 3.01, registers 2.89 mW
+     - +20.1 after the tree's repair, +20.0 at global route
+     -
+     - +15 (652 hold buffers)
+     - 0
+     - 0 after the router's passes; not signed off
+     -
+   * - :doc:`r30_lane_power_runs`
+     - astc_lane
+     - r31: r30's placement, gates clustered twelve to a leaf and no dummy loads; routed and in its final stage when the machine was shut down; estimate at the tree clock 2.32, registers 2.89 mW
+     - +12.7 after the tree's repair, +20.0 at global route
+     -
+     - +15 (1,465 hold buffers)
+     - 0
+     - 0 after the router's passes; not signed off
+     -
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -345,5 +390,8 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r24_one_build
    r24_readings
    r26_release_1_1
+   r27_lane_power
+   r28_lane_power_build
+   r30_lane_power_runs
    checks_fail_once
    ci_time
