@@ -9,10 +9,10 @@ built, and the flow's clock pads on four-times buffers.
 ======  ========================================================  ============
 run     what differs                                              how far
 ======  ========================================================  ============
-r29     the moments are not held (branch ``lane-nomask``)          tree, then
-                                                                  stopped
-r30     the moments held, the hold bit in eight copies             sign-off
-r31     r30's placement, and the tree builder clusters up to 12   sign-off
+r29     the moments are not held (a variant of ``4b7b5ce``        tree, then
+        without the hold bit, kept in no commit)                  stopped
+r30     the moments held, the hold bit in eight copies            final stage
+r31     r30's placement, and the tree builder clusters up to 12   final stage
         gates a leaf (``-macro_clustering_size 12``, 4 in r26)
         and adds no dummy loads (``-dont_use_dummy_load``)
 ======  ========================================================  ============
