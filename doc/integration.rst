@@ -286,6 +286,12 @@ mode       level         power                                        run
 In r26 sign-off's power check gives the same totals, 10.43 mW at the lane
 and 171.5 mW at the top; the top's split was not read again.
 
+Release 1.2, which is not yet signed off at the top, cuts the lane's power:
+the lane of r32 draws 8.43 mW in sign-off's power check on the same
+workload run (clock network 2.35, registers 2.65, logic 3.42 mW). Counted
+twelve times, that is about 24 mW under release 1.1's lanes at the top, by
+arithmetic; the top's own power check of release 1.2 has not been run.
+
 For the drop analysis each 256x128 SRAM is taken at 4 mW and each 256x32
 SRAM at 2 mW, 16 mW for the five, as the specification sets, because their
 views are typical only. The lane figure includes no SRAM.

@@ -351,6 +351,24 @@ WNS and TNS are setup figures in ps.
      - 0
      - 0 after the router's passes; not signed off
      -
+   * - :doc:`r32_release_1_2_build`
+     - astc_lane
+     - clean build of ``07f1990`` for release 1.2; in make, sign-off failed only ``rtl`` (two merged enable flops); with two ``[[retimed]]`` entries, sign-off again on the same databases: SIGNOFF PASS, 27 checks, 8.43 mW (r26 10.43), goal met
+     - +9.29 at SS (final stage and sign-off)
+     - 0
+     - +9.37 at FF (sign-off)
+     - 0
+     - 0 after the router's passes; drc and lvs pass
+     - 8,362 cell area in 14,330 die; 59,948 placed cells
+   * - :doc:`r32_release_1_2_build`
+     - astc_encoder
+     - same build; the final stage stopped after three routed ECO rounds with hold at FF -1.45 ps extracted; no GDS, not signed off
+     - +10.45 at SS (extracted, round 3)
+     - 0
+     - -1.45 at FF (extracted, round 3)
+     - 0
+     - 0 after the router's passes and after the ECO's rounds
+     -
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -393,5 +411,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r27_lane_power
    r28_lane_power_build
    r30_lane_power_runs
+   r32_release_1_2_build
    checks_fail_once
    ci_time

@@ -14,15 +14,15 @@ astc_encoder,setup_slack_ns,0.011055
 astc_encoder,synth_cells,24845
 astc_encoder,timed_endpoints,30140
 astc_encoder,wire_length_um,455504
-astc_lane,cell_area_um2,8407.38
+astc_lane,cell_area_um2,8362.21
 astc_lane,core_area_um2,13806.5
 astc_lane,die_area_um2,14329.7
 astc_lane,excepted_endpoints,0
 astc_lane,exceptions,2
-astc_lane,hold_slack_ns,0.008618
+astc_lane,hold_slack_ns,0.009372
 astc_lane,period_ns,0.889
-astc_lane,power_mw,10.4339
-astc_lane,setup_slack_ns,0.012916
-astc_lane,synth_cells,57712
-astc_lane,timed_endpoints,30172
-astc_lane,wire_length_um,298622
+astc_lane,power_mw,8.42748
+astc_lane,setup_slack_ns,0.009288
+astc_lane,synth_cells,57800
+astc_lane,timed_endpoints,30234
+astc_lane,wire_length_um,306072

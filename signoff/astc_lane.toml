@@ -91,6 +91,14 @@ registers = [
 reason = "sign and Booth-digit bits of the axis operands that synthesis finds constant or equal to another bit of the same word, so it drops them"
 
 [[retimed]]
+registers = ["mode_update[0]", "u_partition.hash_update[1]"]
+reason = "the mode decode's and the partition hash's enables are delay lines of round_start, so synthesis merges bit 0 of mode_update with hash_update[0] and hash_update[1] with bit 1 of mode_update; what they feed, the two clock gates' enables, rests on the random runs"
+
+[[retimed]]
+registers = ["mode_update", "u_modes.*"]
+reason = "not moved, but the mode decode's registers sit behind the gate whose enable reads mode_update[0], which synthesis merged with hash_update[0], so the proof takes that bit as free and finds a difference that lasts only until both flops have taken round_start once"
+
+[[retimed]]
 registers = [
     "u_weights.numerator_3[0]", "u_weights.remainder_4[0]", "u_weights.remainder_5[0]",
     "u_weights.channel_remainder_4[0]", "u_weights.channel_remainder_5[0]",

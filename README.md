@@ -35,6 +35,25 @@ corner, and the flow's final timing reads the same figures as sign-off in
 the reference model and both testbenches pass, with mutants and coverage
 passing at both levels.
 
+Release 1.2 (lane power) is in progress and is **not** signed off. Its
+clean build r32 (`make -k -j2 signoff FLOW_VARIANT=r32` on commit
+`07f1990`, runs record r32) gave the lane SIGNOFF PASS with 27 checks, in
+a recorded sign-off run on r32's databases after two `[[retimed]]` entries
+were added for enable flops that synthesis merges (the run in make had
+failed `rtl` on them alone). The lane draws **8.43 mW** on its workload run
+(release 1.1: 10.43 mW, 19.2% less; goal 8.87 mW met): clock network 2.35,
+registers 2.65, logic 3.42 mW. Its setup is +9.3 ps at SS and hold +9.4 ps
+at FF, drop 0.357%, SLVT 15.8%, and its scan shift and clock report pass
+(insertion 321.2 ps mean at SS). The top's final stage in r32 stopped after
+three routed ECO rounds with hold at FF 1.45 ps short on extracted timing,
+so the top of release 1.2 has no GDS and no sign-off, and the release runs
+of release 1.2 were not made. The figures in the table below are release
+1.1's.
+
+Release 1.1 stays buildable from its commit: `git checkout 824f94a`, then
+`make -k -j2 signoff FLOW_VARIANT=r26` and `make release FLOW_VARIANT=r26`
+from an empty build folder (about 4 h 40 min and 1 h 30 min).
+
 Release 1.0 is the build of commit `3b87e35` (r24): SIGNOFF PASS at both
 levels, with setup +12.9 ps and hold +8.6 ps at the lane and setup
 +3.7 ps and hold +0.75 ps at the top, and its release runs passed.
@@ -92,6 +111,18 @@ own checks each seen to fail on a bad input, and CI with its checks side by
 side.
 
 Open, and seen but left alone:
+- release 1.2: the top's final stage on r32 (hold at FF -1.45 ps
+  extracted after three routed rounds; the path's endpoint not yet read),
+  then the top's sign-off, the post-layout scripts and both release runs,
+  from one clean `make signoff` that exits 0,
+- the lane's rtl check rests on two `[[retimed]]` entries for the merged
+  enable flops of the mode decode and the partition hash; one delay line
+  for both gates in the RTL would remove them,
+- two lane mutants survive in `rtl/lane_axis.v`, which release 1.2 does not
+  change (sign-off `mutants` passes at 93.3%): a partition count bit stuck
+  at 1 in the first operands and an inverted step bit in the entry
+  magnitude. Which inputs would make either reach an output was not
+  worked out; the testbench is locked in this release,
 - the top's hold at FF is +1.57 ps in sign-off. It is closed on the
   final extraction with no allowance, and the flow reads the same figure,
   but the margin is small,
