@@ -32,6 +32,12 @@ extracted timing in its first round with no swap:
    round 0, before the swaps: limit violations 0, drivers over 304 ps of slew 0, SLVT 15.8% of cell area
    round 0: extracted timing met
 
+.. image:: pictures/astc_lane_final_r32.png
+   :alt: The lane of r32 after its final stage: standard cells over the die, densest in the middle and lower rows
+
+The lane after its final stage (``scripts/layout_picture.sh`` on r32's
+``6_final.odb``).
+
 The lane's GDS was written at 11:08:11, 1 h 43 min after the start (r26:
 1 h 28 min). The router took 1 h 1 min (r26: 52 min), beside the top's
 placement and router. make's post-layout scripts for the lane passed: scan
