@@ -180,18 +180,40 @@ r32. Its ECO rounds, on extracted timing at each corner:
 Each round repaired hold to +3.0 ps on the placement estimate, and the
 extracted database then read 5 to 9 ps lower at FF on the endpoints that
 were left (r26 met in round 1, with a gap of 1.44 ps). The inputs' hold was
-met from round 2 on (+3.09 ps at FF in round 3); the endpoint of the
--1.45 ps path was not read before the session's time ran out, and the top
-was not signed off. Its flow took 1 h 55 min up to its final stage
+met from round 2 on (+3.09 ps at FF in round 3), and the top was not
+signed off. A timing session at FF on the round-3 database and its
+extraction (``6_eco_2.odb`` and ``6_eco_2.spef``, one corner loaded, read
+after the build) names the one endpoint left, a scan link with no cell
+between its two flops:
+
+.. code-block:: text
+
+   gen_spine[5].u_stage.error_b[15]$_DFF_P_/SI  429.81  428.37   -1.45 (VIOLATED)
+   gen_spine[0].u_stage.error_a[8]$_DFF_P_/D    401.63  404.20    2.57 (MET)
+   u_out_fifo.reset$_DFF_P_/D                   436.84  439.40    2.57 (MET)
+
+     388.36  388.36   clock network delay (propagated)
+      39.66  428.02 v u_out_fifo.blk_data[124]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+       0.35  428.37 v gen_spine[5].u_stage.error_b[15]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+     451.08  451.08   clock network delay (propagated)
+       8.00  459.08   clock uncertainty
+     -35.58  423.50   clock reconvergence pessimism
+       6.31  429.81   library hold time
+
+The chain runs from the output FIFO's register into the spine's stage 5,
+whose clock arrives 62.7 ps later. A hold buffer on that one link, placed
+by the ECO with its extracted slack in view, is the repair that the next
+run needs. Its flow took 1 h 55 min up to its final stage
 (placement 28 min, tree 3 min, global route 16 min, router 58 min), and
 its final stage 2 h 10 min, from 11:35 to 13:45.
 
 What is open
 ------------
 
-- The top of release 1.2: its final stage needs the endpoint of the
-  -1.45 ps hold path read, and a repair that lands it on extracted timing,
-  then the top's sign-off, the post-layout scripts and the release runs.
+- The top of release 1.2: its final stage needs a repair of the scan link
+  into ``gen_spine[5].u_stage.error_b[15]`` that lands on extracted
+  timing, then the top's sign-off, the post-layout scripts and the release
+  runs.
 - A clean ``make signoff`` with exit status 0 for release 1.2. The lane's
   build and its sign-off run above come from the same databases, but the
   sign-off's configuration gained the two ``[[retimed]]`` entries after

@@ -112,7 +112,8 @@ side.
 
 Open, and seen but left alone:
 - release 1.2: the top's final stage on r32 (hold at FF -1.45 ps
-  extracted after three routed rounds; the path's endpoint not yet read),
+  extracted after three routed rounds, on the scan link from
+  `u_out_fifo.blk_data[124]` into `gen_spine[5].u_stage.error_b[15]`),
   then the top's sign-off, the post-layout scripts and both release runs,
   from one clean `make signoff` that exits 0,
 - the lane's rtl check rests on two `[[retimed]]` entries for the merged
