@@ -207,6 +207,19 @@ run needs. Its flow took 1 h 55 min up to its final stage
 (placement 28 min, tree 3 min, global route 16 min, router 58 min), and
 its final stage 2 h 10 min, from 11:35 to 13:45.
 
+The lane's release run
+----------------------
+
+``signoff run --release -j 12 -D variant=r32 signoff/astc_lane.toml --out
+build/release/astc_lane`` (the lane's line of ``make release``), 14:28 to
+14:42 UTC, after the recorded run:
+
+.. code-block:: text
+
+   SIGNOFF PASS astc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with ``"release": true`` in its report.json.
+
 What is open
 ------------
 
@@ -218,4 +231,3 @@ What is open
   build and its sign-off run above come from the same databases, but the
   sign-off's configuration gained the two ``[[retimed]]`` entries after
   make had run it.
-- The lane's release run on r32 was not made.

@@ -46,8 +46,9 @@ registers 2.65, logic 3.42 mW. Its setup is +9.3 ps at SS and hold +9.4 ps
 at FF, drop 0.357%, SLVT 15.8%, and its scan shift and clock report pass
 (insertion 321.2 ps mean at SS). The top's final stage in r32 stopped after
 three routed ECO rounds with hold at FF 1.45 ps short on extracted timing,
-so the top of release 1.2 has no GDS and no sign-off, and the release runs
-of release 1.2 were not made. The figures in the table below are release
+so the top of release 1.2 has no GDS and no sign-off. The lane's release
+run on r32 gives SIGNOFF PASS with 28 checks and `"release": true`; the
+top's was not made. The figures in the table below are release
 1.1's.
 
 Release 1.1 stays buildable from its commit: `git checkout 824f94a`, then
