@@ -96,8 +96,9 @@ final_timing = $(foreach mode,$(TIMING_MODES),$(foreach corner,slow fast,$(1) ru
 	TIMING_MODE=$(mode) RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/final_timing.tcl \
 	RUN_LOG_NAME_STEM=6_timing_$(mode)_$(corner) &&)) true
 # The ECO runs in rounds, one session each, until a round reads "met" in
-# eco_state; the round that cannot meet stops the stage itself.
-eco_rounds = rm -f $(2)/eco_state && for round in 0 1 2 3; do \
+# eco_state (at most four routed rounds and a fifth extraction); the round
+# that cannot meet stops the stage itself.
+eco_rounds = rm -f $(2)/eco_state && for round in 0 1 2 3 4; do \
 	$(1) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair_$$round ECO_ROUND=$$round || exit 1; \
 	if grep -qx met $(2)/eco_state; then break; fi; done && grep -qx met $(2)/eco_state
 LANE_FINAL = $(ORFS_LANE) do-finish && \

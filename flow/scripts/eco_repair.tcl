@@ -42,7 +42,14 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_target $::env(ECO_HOLD_MARGIN)
 }
 set slvt_cap 24
-set routed_rounds_max 3
+set routed_rounds_max 4
+
+# Endpoints short of the hold margin on a round's extraction are padded to
+# hold_reroute ps above it on the estimate. In r32's top each round met
+# +3.0 ps on the estimate and the next extraction read 5 to 9 ps lower at
+# FF, so three routed rounds ended at -1.45 ps. A buffer in front of the
+# pin adds delay that does not rest on the estimate of a rerouted wire.
+set hold_reroute 8
 
 # Parasitics come before the constraints: the port budgets count from the
 # register whose extracted clock arrival lies nearest the mean at every
@@ -255,6 +262,7 @@ proc repair_and_route {block label} {
         if {[$net isSpecial]} continue
         dict set nets_before [$net getName] [net_pins $net]
     }
+    set short [hold_short_endpoints $::hold_target]
 
     remove_fillers
     global_route -start_incremental
@@ -294,6 +302,8 @@ proc repair_and_route {block label} {
         hold_window_repair $::hold_target 30 4
     }
     puts "$label: hold buffers in front of endpoints: [pad_hold_endpoints $::hold_target 4]"
+    set reroute_target [expr {$::hold_target + $::hold_reroute}]
+    puts "$label: buffers in front of the [llength $short] endpoints short on extraction, to $reroute_target ps on the estimate: [pad_listed_endpoints $short $reroute_target 3]"
     puts [format "%s: after the repair, before routing: setup %.2f ps, hold %.2f ps" $label \
         [vt_timed_slack max] [vt_timed_slack min]]
 
@@ -442,7 +452,45 @@ proc pad_hold_endpoints {margin rounds} {
     }
     return $padded
 }
-set ::eco_hold_pads 0
+# Buffer names count on from the round, so that a round's buffers do not
+# take the names of an earlier round's.
+set ::eco_hold_pads [expr {$round * 100000}]
+
+# Register pins whose hold slack is under margin, by name
+proc hold_short_endpoints {margin} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 10000 \
+            -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {![$pin is_top_level_port]} {
+            lappend endpoints [get_full_name $pin]
+        }
+    }
+    return $endpoints
+}
+
+# Buffers in front of the named endpoints, one a round, until each has
+# margin ps of hold slack on the estimate, while its setup slack keeps
+# 30 ps above the margin. Returns the number of buffers.
+proc pad_listed_endpoints {names margin rounds} {
+    set cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
+    set padded 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set padded_now 0
+        foreach name $names {
+            if {[vt_endpoint_slack $name slack_min] >= $margin} continue
+            if {[vt_endpoint_slack $name slack_max] < $margin + 30} continue
+            incr ::eco_hold_pads
+            insert_buffer -buffer_cell $cell -load_pins $name \
+                -buffer_name eco_hold_$::eco_hold_pads -net_name eco_hold_${::eco_hold_pads}_net
+            incr padded_now
+        }
+        puts "padding to $margin ps, round $round: $padded_now buffers"
+        incr padded $padded_now
+        if {$padded_now == 0} break
+    }
+    return $padded
+}
 
 # The database of the round before, extracted
 if {$round == 0} {
