@@ -36,6 +36,11 @@ file                            contents
                                 netlist's names
 ==============================  ================================================
 
+The RTL and the final netlists instantiate the SRAM macros
+``fakeram_256x128`` and ``fakeram7_256x32``. The kit's Verilog models of the
+SRAM macros OR each write into the old word, so the RTL and netlists must be
+simulated with a model whose write replaces the word.
+
 Each timing model is written in an OpenROAD session with only its own corner
 loaded, because with several loaded the fast model would carry the slow
 clock-to-output. The models are written with no driving cell on ``clk``, so

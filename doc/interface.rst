@@ -4,7 +4,8 @@ Interface
 The encoder takes tiles of RGBA8 texels on the resolve port and returns one
 ASTC block per tile on the block port, in tile order. Both ports are
 valid/ready: a beat moves on a rising edge of ``clk`` where valid and ready
-are both high. Everything is synchronous to ``clk``.
+are both high. The back end may change or withdraw a resolve beat until it
+is taken. Everything is synchronous to ``clk``.
 
 Encoder ports
 -------------
@@ -42,18 +43,18 @@ bits     field       meaning
 15:8     length      shortlist length L, clamped to 1 to 32
 =======  ==========  =============================================
 
-A configuration beat with a reserved footprint code (5 to 7) is dropped
+Other bits are ignored. A configuration beat with a reserved footprint code (5 to 7) is dropped
 whole. A valid one takes effect at the next tile header. After reset the
 configuration is 4x4 with L = 12.
 
 Tile header (kind 1): bits 15:0 hold the tile's x coordinate and bits
-31:16 its y coordinate, both returned with the block. The header opens a
-tile with the current configuration.
+31:16 its y coordinate, both returned with the block. Other bits are
+ignored. The header opens a tile with the current configuration.
 
 Texels (kind 0): four texels, texel ``j`` of the beat in bits
 ``32j+31:32j`` with R in the low byte, then G, B and A. Texels follow the
 raster order of the footprint, and the last beat's unused texels are
-ignored. A tile is complete after T texels.
+ignored. A tile is complete, and closed, after T texels.
 
 A header that arrives while the open tile is incomplete closes that tile,
 and its missing texels read as zero (R = G = B = A = 0). Texel beats with
@@ -89,8 +90,8 @@ format's 24 weight bits, so a decoder gives the error color. The probe
 never causes this case, because every template row is legal and no
 candidate of a tile's first round can abort (best-error bus, below).
 
-``blk_data`` and ``blk_last`` hold while ``blk_valid`` is high and
-``blk_ready`` low. Blocks leave in the order the headers arrived. No block
+``blk_valid`` stays high, and ``blk_data`` and ``blk_last`` hold, until the
+beat is taken or a reset acts. Blocks leave in the order the headers arrived. No block
 is dropped: when the block port stalls, the encoder fills its queues and
 then holds ``rsv_ready`` low.
 
@@ -102,7 +103,7 @@ With L = N, a tile takes one round of ``3T + 32`` cycles: 80 cycles for
 rounds. While the tile buffer has a free slot, the resolve port accepts
 most beats at once. Its writes come last in the tile bank's priority, so a
 4-entry write queue per bank absorbs the stream reads, and ``rsv_ready``
-falls for a few cycles while the probe reads a tile. A 4x4 tile needs 5
+falls for a few cycles (how many is free) while the probe reads a tile. A 4x4 tile needs 5
 beats in its 80 cycles, so the port keeps well ahead of the lanes.
 
 Reset
@@ -196,10 +197,11 @@ lane result register       written when ``res_done`` rises with ``res_hit``.
 credit                     a tile's first round starts only while blocks in
                            the output FIFO plus tiles started and not packed
                            number fewer than 128. A block is taken off this
-                           count 7 cycles after the output FIFO issues the
-                           macro read of its block word (one cycle in the
-                           FIFO and one in each of the N/2 spine stages),
-                           so the count can be high but never low.
+                           count 1 + N/2 cycles (7 at N = 12) after the
+                           output FIFO issues the macro read of its block
+                           word (one cycle in the FIFO and one in each of
+                           the N/2 spine stages), so the count can be high
+                           but never low.
 =========================  ===================================================
 
 Lane ports
