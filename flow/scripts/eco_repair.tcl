@@ -268,14 +268,23 @@ proc repair_and_route {block label} {
     global_route -start_incremental
 
     # SRAM clock pins that a gated leaf clocks move to the register tree
-    # (r14 had both tile banks on a write queue's gated clock).
+    # (r14 had both tile banks on a write queue's gated clock). A pin on a
+    # leaf that passes no gate stays: in r33's top the first round moved
+    # u_tile_buffer.gen_bank[1] to the port branch's leaf beside it, and the
+    # extraction after the route read hold at its address pins 17 ps lower
+    # (+11.49 to -5.82 ps at FF, on a shorter common clock path) and the
+    # resolve port's registers 4.7 ps later on their clock.
     if {![info exists ::sram_clocks_moved]} {
         source $::env(FLOW_DIR)/scripts/sram_clock.tcl
         set sram_clock_pins {}
         foreach inst [$block getInsts] {
-            if {[string match fakeram* [[$inst getMaster] getName]]} {
-                lappend sram_clock_pins [$inst findITerm clk]
+            if {![string match fakeram* [[$inst getMaster] getName]]} continue
+            set pin [$inst findITerm clk]
+            if {[$pin getNet] ne "NULL" && ![clock_is_gated [$pin getNet]]} {
+                puts "[$inst getName] clk stays on [[$pin getNet] getName], a leaf that passes no clock gate"
+                continue
             }
+            lappend sram_clock_pins $pin
         }
         if {[llength $sram_clock_pins] > 0} {
             puts "SRAM clock pins moved: [connect_sram_clocks $block $sram_clock_pins]"
