@@ -1,9 +1,10 @@
 # SRAM clock pins on the register tree
 #
-# Each SRAM clock pin joins the leaf net of the nearest register whose clock
-# passes no clock gate, so that the SRAM is clocked with the registers
-# around it. A leaf below a gate would clock the SRAM only while that gate
-# is open.
+# Each SRAM clock pin joins the leaf level of the nearest register whose
+# clock passes no clock gate, so that the SRAM is clocked with the registers
+# around it: on that register's leaf net, or (at the tree step) on a leaf
+# buffer of its own beside that leaf's. A leaf below a gate would clock the
+# SRAM only while that gate is open.
 
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
@@ -41,7 +42,15 @@ proc clock_is_gated {net} {
     return $gated
 }
 
-proc connect_sram_clocks {block pins} {
+# With own_master, each SRAM clock pin gets a leaf buffer of that master of
+# its own, 2 um left of the pin (the macros' pins lie on their left
+# edge) and fed by the net that feeds the nearest
+# register's leaf buffer, so that the SRAM is clocked at that leaf's level
+# without loading it. An SRAM clock pin is 25 fF in its Liberty, more than
+# 32 registers' clock pins together: in r33's top the leaf that clocked
+# u_probe.u_shortlist.g_bank[0] beside 32 registers read 70.8 ps of clock
+# slew at TT in sign-off, against its 60 ps.
+proc connect_sram_clocks {block pins {own_master NULL}} {
     set registers {}
     foreach inst [$block getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -64,6 +73,23 @@ proc connect_sram_clocks {block pins} {
             }
         }
         set net [$nearest getNet]
+        if {$own_master ne "NULL"} {
+            set feed [leaf_feed $net]
+            set sram [$pin getInst]
+            regsub -all {[^A-Za-z0-9_]} leaf_clock_[$sram getName] _ leaf_name
+            set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
+            $leaf_net setSigType CLOCK
+            set buffer [odb::dbInst_create $block $own_master $leaf_name]
+            $buffer setLocation [expr {int($x) - 2 * [$block getDbUnitsPerMicron]}] [expr {int($y)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $leaf_net
+            $pin connect $leaf_net
+            incr moved
+            puts [format "%s clk on a leaf buffer of its own from %s, beside the leaf %s" [$sram getName] \
+                [$feed getName] [$net getName]]
+            continue
+        }
         if {[$pin getNet] ne $net} {
             $pin connect $net
             incr moved
@@ -72,4 +98,18 @@ proc connect_sram_clocks {block pins} {
             [expr {double($best) / [$block getDbUnitsPerMicron]}] [[$nearest getInst] getName]]
     }
     return $moved
+}
+
+# The net that feeds the buffer that drives a leaf net
+proc leaf_feed {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set input [[$iterm getInst] findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                error "leaf net [$net getName]: its driver [[$iterm getInst] getName] has no input A"
+            }
+            return [$input getNet]
+        }
+    }
+    error "leaf net [$net getName] has no driver"
 }

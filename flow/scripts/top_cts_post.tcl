@@ -3,7 +3,7 @@
 
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/scripts/sram_clock.tcl
-connect_sram_clocks $block $::sram_clock_pins
+connect_sram_clocks $block $::sram_clock_pins [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 # Registers that the tree builder hung on a net of its upper levels get a
 # leaf buffer of their own beside them. Such a net spans its part of the
