@@ -439,20 +439,11 @@ proc pad_hold_endpoints {margin rounds} {
         if {[vt_timed_slack min] >= $margin} break
         # Path ends lapse once the netlist changes, so the endpoints are
         # taken by name first.
-        set endpoints {}
-        foreach path [find_timing_paths -path_delay min -group_path_count 10000 \
-                -endpoint_path_count 1 -slack_max $margin] {
-            set pin [get_property $path endpoint]
-            if {![$pin is_top_level_port]} {
-                lappend endpoints [get_full_name $pin]
-            }
-        }
+        set endpoints [hold_short_endpoints $margin]
         set padded_now 0
         foreach name $endpoints {
             if {[vt_endpoint_slack $name slack_max] < $margin + 30} continue
-            incr ::eco_hold_pads
-            insert_buffer -buffer_cell $cell -load_pins $name \
-                -buffer_name eco_hold_$::eco_hold_pads -net_name eco_hold_${::eco_hold_pads}_net
+            pad_endpoint $cell $name
             incr padded_now
         }
         puts "hold padding round $round: [llength $endpoints] endpoints short of $margin ps, $padded_now buffers"
@@ -464,6 +455,13 @@ proc pad_hold_endpoints {margin rounds} {
 # Buffer names count on from the round, so that a round's buffers do not
 # take the names of an earlier round's.
 set ::eco_hold_pads [expr {$round * 100000}]
+
+# One buffer of cell in front of the endpoint pin of that name
+proc pad_endpoint {cell name} {
+    incr ::eco_hold_pads
+    insert_buffer -buffer_cell $cell -load_pins $name \
+        -buffer_name eco_hold_$::eco_hold_pads -net_name eco_hold_${::eco_hold_pads}_net
+}
 
 # Register pins whose hold slack is under margin, by name
 proc hold_short_endpoints {margin} {
@@ -489,9 +487,7 @@ proc pad_listed_endpoints {names margin rounds} {
         foreach name $names {
             if {[vt_endpoint_slack $name slack_min] >= $margin} continue
             if {[vt_endpoint_slack $name slack_max] < $margin + 30} continue
-            incr ::eco_hold_pads
-            insert_buffer -buffer_cell $cell -load_pins $name \
-                -buffer_name eco_hold_$::eco_hold_pads -net_name eco_hold_${::eco_hold_pads}_net
+            pad_endpoint $cell $name
             incr padded_now
         }
         puts "padding to $margin ps, round $round: $padded_now buffers"

@@ -43,10 +43,9 @@ proc clock_is_gated {net} {
 }
 
 # With own_master, each SRAM clock pin gets a leaf buffer of that master of
-# its own, 2 um left of the pin (the macros' pins lie on their left
-# edge) and fed by the net that feeds the nearest
-# register's leaf buffer, so that the SRAM is clocked at that leaf's level
-# without loading it. An SRAM clock pin is 25 fF in its Liberty, more than
+# its own, 2 um left of the pin (the macros' pins lie on their left edge)
+# and fed by the net that feeds the nearest register's leaf buffer, so that
+# the SRAM is clocked at that leaf's level without loading it. An SRAM clock pin is 25 fF in its Liberty, more than
 # 32 registers' clock pins together: in r33's top the leaf that clocked
 # u_probe.u_shortlist.g_bank[0] beside 32 registers read 70.8 ps of clock
 # slew at TT in sign-off, against its 60 ps.
