@@ -369,6 +369,24 @@ WNS and TNS are setup figures in ps.
      - 0
      - 0 after the router's passes and after the ECO's rounds
      -
+   * - :doc:`r33_release_1_2_build`
+     - astc_lane
+     - second clean build for release 1.2, of ``b9948a4``; repeats r32 exactly; SIGNOFF PASS, 27 checks, in make; release run SIGNOFF PASS, 28 checks
+     - +9.29 at SS (final stage and sign-off)
+     - 0
+     - +9.37 at FF (sign-off)
+     - 0
+     - 0 after the router's passes; drc and lvs pass
+     - 8,362 cell area in 14,330 die; 59,948 placed cells
+   * - :doc:`r33_release_1_2_build`
+     - astc_encoder
+     - same build; ECO met after two routed rounds; sign-off passed slack and failed ``clocks`` (clock slew 70.8 ps at TT, port skew 46.7 ps at SS), as on the database before the ECO
+     - +21.69 at SS (sign-off)
+     - 0
+     - +1.05 at FF (sign-off)
+     - 0
+     - 0 after the router's passes and after the ECO's rounds; drc and lvs pass
+     - 4,850 cell area in 263,690 die, 70.3%; 32,571 placed cells of its own
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -412,5 +430,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r28_lane_power_build
    r30_lane_power_runs
    r32_release_1_2_build
+   r33_release_1_2_build
    checks_fail_once
    ci_time

@@ -36,20 +36,24 @@ the reference model and both testbenches pass, with mutants and coverage
 passing at both levels.
 
 Release 1.2 (lane power) is in progress and is **not** signed off. Its
-clean build r32 (`make -k -j2 signoff FLOW_VARIANT=r32` on commit
-`07f1990`, runs record r32) gave the lane SIGNOFF PASS with 27 checks, in
-a recorded sign-off run on r32's databases after two `[[retimed]]` entries
-were added for enable flops that synthesis merges (the run in make had
-failed `rtl` on them alone). The lane draws **8.43 mW** on its workload run
-(release 1.1: 10.43 mW, 19.2% less; goal 8.87 mW met): clock network 2.35,
-registers 2.65, logic 3.42 mW. Its setup is +9.3 ps at SS and hold +9.4 ps
-at FF, drop 0.357%, SLVT 15.8%, and its scan shift and clock report pass
-(insertion 321.2 ps mean at SS). The top's final stage in r32 stopped after
-three routed ECO rounds with hold at FF 1.45 ps short on extracted timing,
-so the top of release 1.2 has no GDS and no sign-off. The lane's release
-run on r32 gives SIGNOFF PASS with 28 checks and `"release": true`; the
-top's was not made. The figures in the table below are release
-1.1's.
+second clean build r33 (`make -k -j2 signoff FLOW_VARIANT=r33` on commit
+`b9948a4`, runs record r33) signed the lane off inside make: SIGNOFF PASS
+with 27 checks, and its release run SIGNOFF PASS with 28 checks and
+`"release": true`. The lane draws **8.43 mW** on its workload run (release
+1.1: 10.43 mW, 19.2% less; goal 8.87 mW met): clock network 2.35,
+registers 2.65, logic 3.42 mW (runs record r32, whose figures r33 repeats
+exactly). Its setup is +9.3 ps at SS and hold +9.4 ps at FF, drop 0.357%,
+SLVT 15.8%, and its scan shift and clock report pass. The top's final
+stage met extracted timing after two routed ECO rounds, and its sign-off
+passed every slack item (setup and hold at every mode and corner) but
+**failed `clocks`**: clock slew 70.8 ps at TT against 60 (12 pins, worst
+`u_sequencer.reset_unit`, on a register leaf that also clocks a shortlist
+bank) and port skew 46.7 ps at SS against 44.45 (`scan_out_stage_5` and
+one other). The top's database from before the ECO fails the same way, so
+the fix lies in the top's tree step, and release 1.2 needs another clean
+build. The figures in the table below are release 1.1's; the interface
+and integration notes were brought up to date after r33 (commit
+`69ef151`), with no change to the RTL.
 
 Release 1.1 stays buildable from its commit: `git checkout 824f94a`, then
 `make -k -j2 signoff FLOW_VARIANT=r26` and `make release FLOW_VARIANT=r26`
@@ -112,11 +116,17 @@ own checks each seen to fail on a bad input, and CI with its checks side by
 side.
 
 Open, and seen but left alone:
-- release 1.2: the top's final stage on r32 (hold at FF -1.45 ps
-  extracted after three routed rounds, on the scan link from
-  `u_out_fifo.blk_data[124]` into `gen_spine[5].u_stage.error_b[15]`),
-  then the top's sign-off, the post-layout scripts and both release runs,
-  from one clean `make signoff` that exits 0,
+- release 1.2: the top's clock tree on r33 fails sign-off's `clocks`
+  (clock slew at TT on the leaf that drives `u_sequencer.reset_unit` and
+  the shortlist bank `g_bank[0]`, whose 25 fF clock pin outweighs the
+  leaf's 32 registers; port skew of `scan_out_stage_5`, 2.2 ps over at
+  SS). Then one clean `make signoff` that exits 0 and both release runs.
+  Two flow changes made after r33 wait for that build: the tree step gives
+  each SRAM clock pin a leaf buffer of its own (commit `f85a85f`; on a copy
+  of r33's placement the worst register clock slew after global route fell
+  from 99.4 to 82.1 ps at SS on the estimate), and the final-stage ECO
+  moves an SRAM clock pin only off a gated leaf (commit `2682614`; r33's
+  move cost a tile bank 17 ps of hold). The port skew is not yet addressed,
 - the lane's rtl check rests on two `[[retimed]]` entries for the merged
   enable flops of the mode decode and the partition hash; one delay line
   for both gates in the RTL would remove them,
