@@ -185,7 +185,11 @@ Read from r33's databases:
   balance pads registers that come out early on its estimate; on the
   routed clock it stays 2.2 ps outside the 44.45 ps limit.
 
-Neither was repaired on r33's databases.
+Neither was repaired on r33's databases. make's post-layout scripts for
+the top then started (scan shift on 24 chains of 95,870 flops, from
+05:06); they had not ended when this record was written, so their result
+is not recorded here. The top's release run was not made: with ``clocks``
+failing it could not pass.
 
 The tree step with SRAM leaf buffers
 ------------------------------------
