@@ -187,8 +187,9 @@ Read from r33's databases:
 
 Neither was repaired on r33's databases. make's post-layout scripts for
 the top then started (scan shift on 24 chains of 95,870 flops, from
-05:06); they had not ended when this record was written, so their result
-is not recorded here. The top's release run was not made: with ``clocks``
+05:06). The scan shift passed (``SCAN SHIFT PASS: 24 chains, longest
+3996``); flat timing, the clock report and the hand-off views had not ended
+when this record was written, so their results are not recorded here. The top's release run was not made: with ``clocks``
 failing it could not pass.
 
 The tree step with SRAM leaf buffers
