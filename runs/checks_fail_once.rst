@@ -357,6 +357,45 @@ lane registers left out are only judged on extracted netlists, in the
 build's post-layout run; the branch for no lane register left out was not
 run on a bad input.
 
+ECO's sessions timed as sign-off times
+---------------------------------------
+
+With ``ECO_SIGNOFF_SESSIONS`` set, the final-stage ECO
+(``flow/scripts/eco_repair.tcl``) times a database that meets in its own
+two-corner session again with ``flow/scripts/final_timing.tcl``, one
+session for each mode and corner, and stops where a session fails or its
+report lacks a setup or hold figure. It was run on a copy of r34's routed
+lane (``6_final.odb`` and its SPEF) in a scratch results folder, with the
+lane's configuration, ``NUM_CORES=2``, ``ECO_ROUND=0`` and
+``ECO_SIGNOFF_SESSIONS=1``. As built, the four sessions read within
+0.9 ps of the ECO's own session (hold in the shift mode at the fast corner,
+8.49 ps against 9.37 ps, at ``in_texel[29]``), and the database left the
+stage:
+
+.. code-block:: text
+
+   round 0, before the swaps, fast: setup 369.08 hold 9.37 ... hold_from_inputs 9.37 ...
+   round 0, before the swaps, session func fast: setup 368.69 at scan_out[1] hold 9.37 at u_extremes.g_partition[0].high_color_reg[13]$_DFF_P_/D
+   round 0, before the swaps, session shift fast: setup 5832.68 at scan_out[1] hold 8.49 at in_texel[29]$_DFF_P_/D
+   round 0: extracted timing met
+
+With ``SDC_FILE`` pointing at a scratch copy of the lane's functional
+constraints that has no shift-mode file beside it, the two shift sessions
+stopped and so did the stage, with exit status 2:
+
+.. code-block:: text
+
+   Error: eco_repair.tcl, 627 timing sessions of .../t34/6_final.odb: eco_6_final_timing_shift_slow failed
+   eco_6_final_timing_shift_fast failed
+
+With ``ECO_SESSION_MARGIN=12`` and ``ECO_HOLD_MARGIN=12`` standing in for
+a database that misses, the sessions read 11 endpoints under 12 ps of hold;
+the ECO's own swaps made 3 and the swaps for the sessions' endpoints 3
+more, and the database extracted after the swaps was timed in the
+sessions again (6 endpoints left); that run was stopped in its routed
+repair. The branch for a report
+without a figure was not run on a bad input.
+
 Not run
 -------
 

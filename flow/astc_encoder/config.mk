@@ -117,3 +117,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_layers.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_parasitics.tcl
 # The resolve port's window, in the final timing reports
 export TIMING_WINDOW_PORTS = rsv_valid rsv_kind[*] rsv_data[*]
+# The ECO's database leaves the stage only when sessions timed as sign-off
+# times, one mode and corner each (flow/scripts/final_timing.tcl), read
+# 1 ps of setup and hold slack at every endpoint, since the ECO's own
+# session, with both corners and the flow's constraints, can read a path's
+# slack higher than sign-off does.
+export ECO_SIGNOFF_SESSIONS = 1

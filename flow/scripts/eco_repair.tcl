@@ -54,7 +54,9 @@ set hold_reroute 8
 # Parasitics come before the constraints: the port budgets count from the
 # register whose extracted clock arrival lies nearest the mean at every
 # corner, and the constraints pick that register as they are read.
-proc read_parasitics {spef} {
+proc read_parasitics {database spef} {
+    set ::judged_database $database
+    set ::judged_spef $spef
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -74,7 +76,7 @@ proc extract_and_read {name} {
     set ::env(EXTRACT_SPEF) $spef
     exec $::env(OPENROAD_EXE) -no_init -exit $::env(FLOW_DIR)/scripts/extract_spef.tcl \
         > $::env(LOG_DIR)/extract_$name.log 2>@1
-    read_parasitics $spef
+    read_parasitics $database $spef
     puts "extracted $database and read $spef"
 }
 
@@ -155,6 +157,116 @@ proc stage_figures {label} {
     limit_state
     puts "$label: limit violations $::limit_violations, drivers over $::slew_target ps of slew $::slew_drivers, SLVT [format %.1f [vt_slvt_share]]% of cell area"
     return [expr {$met && $::limit_violations == 0 && $::slew_drivers == 0}]
+}
+
+# Acceptance as sign-off times. Sign-off times each mode and corner in a
+# session of its own, with that corner's libraries alone and the mode's own
+# constraints, while a round here times both corners in one session with
+# the flow's constraints. With ECO_SIGNOFF_SESSIONS set, a database whose
+# figures meet here is timed again by flow/scripts/final_timing.tcl, one
+# session for each mode and corner, side by side, and leaves the stage only
+# when each of those reads at least ECO_SESSION_MARGIN ps (1 unless a level
+# sets it) of setup and hold slack. The endpoints that those sessions read
+# under the hold margin are kept in ::session_short, as {name slack
+# slack_here}, for the repair that follows.
+set session_margin 1
+if {[info exists ::env(ECO_SESSION_MARGIN)]} {
+    set session_margin $::env(ECO_SESSION_MARGIN)
+}
+set session_modes {func shift}
+set ::session_short {}
+
+proc session_figures {label database spef} {
+    set ::session_short {}
+    if {![info exists ::env(ECO_SIGNOFF_SESSIONS)] || !$::env(ECO_SIGNOFF_SESSIONS)} {
+        return 1
+    }
+    set stem [file rootname [file tail $database]]
+    set jobs {}
+    set sessions {}
+    foreach mode $::session_modes {
+        foreach corner $::env(CORNERS) {
+            set name eco_${stem}_timing_${mode}_${corner}
+            set report $::env(REPORTS_DIR)/$name.rpt
+            set short $::env(REPORTS_DIR)/$name.short
+            file delete -force $report $short
+            lappend sessions [list $mode $corner $report $short]
+            lappend jobs [join [list env CORNERS=$corner TIMING_MODE=$mode \
+                TIMING_DATABASE=$database TIMING_SPEF=$spef TIMING_REPORT=$report \
+                TIMING_SHORT_FILE=$short TIMING_SHORT_MARGIN=$::hold_target \
+                $::env(OPENROAD_EXE) -exit -no_init -threads 2 \
+                $::env(FLOW_DIR)/scripts/final_timing.tcl \
+                > $::env(LOG_DIR)/$name.log 2>&1 || echo $name failed]]
+        }
+    }
+    # One shell runs the sessions side by side and reports each that fails.
+    set failed [exec sh -c "[join $jobs { & }] & wait"]
+    if {$failed ne ""} {
+        error "timing sessions of $database: $failed"
+    }
+    set met 1
+    set shortest [dict create]
+    foreach session $sessions {
+        lassign $session mode corner report short
+        set found [dict create]
+        set in [open $report]
+        foreach line [split [read $in] "\n"] {
+            if {[regexp {^final timing \S+ \S+ (setup|hold): (\S+) ps at (\S+)$} $line -> check slack endpoint]} {
+                dict set found $check [list $slack $endpoint]
+            }
+        }
+        close $in
+        set line "$label, session $mode $corner:"
+        foreach check {setup hold} {
+            if {![dict exists $found $check] || ![string is double -strict [lindex [dict get $found $check] 0]]} {
+                error "timing session $report: no $check figure"
+            }
+            lassign [dict get $found $check] slack endpoint
+            append line [format " %s %.2f at %s" $check $slack $endpoint]
+            if {$slack < $::session_margin} {
+                append line " MISS"
+                set met 0
+            }
+        }
+        puts $line
+        set in [open $short]
+        foreach entry [split [string trim [read $in]] "\n"] {
+            if {$entry eq ""} continue
+            if {[llength $entry] != 2 || ![string is double -strict [lindex $entry 1]]} {
+                error "timing session $short: unread line '$entry'"
+            }
+            lassign $entry name slack
+            if {![dict exists $shortest $name] || [dict get $shortest $name] > $slack} {
+                dict set shortest $name $slack
+            }
+        }
+        close $in
+    }
+    # Each with its slack in this session, so that the swaps know how far
+    # this session's figure stands from the sessions' one.
+    set ::session_short {}
+    dict for {name slack} $shortest {
+        lappend ::session_short [list $name $slack [vt_endpoint_slack $name slack_min]]
+    }
+    set ::session_short [lsort -real -index 1 $::session_short]
+    puts "$label: [llength $::session_short] endpoints under $::hold_target ps of hold in the sessions"
+    return $met
+}
+
+# Threshold swaps for the endpoints that the sessions read short: each is
+# swapped here until its slack has gained what the sessions lack of the
+# hold margin, while setup keeps its margin through each swapped cell.
+proc session_swaps {label} {
+    set kept 0
+    foreach entry $::session_short {
+        lassign $entry name session_slack here
+        set target [expr {$here + $::hold_target - $session_slack}]
+        set swaps [vt_swap_endpoint hold $name $target $::setup_target $::slvt_cap]
+        puts [format "%s: %s at %.2f ps in the sessions, %.2f here, target %.2f: %d swaps, %.2f ps" $label \
+            $name $session_slack $here $target $swaps [vt_endpoint_slack $name slack_min]]
+        incr kept $swaps
+    }
+    return $kept
 }
 
 # The stage's result. A net that shares its name with an instance gets the
@@ -263,6 +375,12 @@ proc repair_and_route {block label} {
         dict set nets_before [$net getName] [net_pins $net]
     }
     set short [hold_short_endpoints $::hold_target]
+    foreach entry $::session_short {
+        set name [lindex $entry 0]
+        if {$name ni $short && [llength [get_ports -quiet $name]] == 0} {
+            lappend short $name
+        }
+    }
 
     remove_fillers
     global_route -start_incremental
@@ -499,22 +617,25 @@ proc pad_listed_endpoints {names margin rounds} {
 
 # The database of the round before, extracted
 if {$round == 0} {
-    read_parasitics $::env(RESULTS_DIR)/6_final.spef
+    read_parasitics $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/6_final.spef
 } else {
     extract_and_read 6_eco_[expr {$round - 1}]
 }
-if {[stage_figures "round $round, before the swaps"]} {
+if {[stage_figures "round $round, before the swaps"] &&
+        [session_figures "round $round, before the swaps" $::judged_database $::judged_spef]} {
     write_result "round $round: extracted timing met"
 }
 
 # Swaps route nothing. The router's first pass visits every region however
 # small the change, so it runs only when swaps cannot meet.
 set swaps [swap_round "round $round"]
+incr swaps [session_swaps "round $round"]
 set unrouted [llength [unrouted_nets $block]]
 puts "round $round: $swaps swaps, connected nets without a wire: $unrouted"
 if {$swaps > 0} {
     extract_and_read 6_eco_${round}_swaps
-    if {[stage_figures "round $round, extracted after the swaps"] && $unrouted == 0} {
+    if {[stage_figures "round $round, extracted after the swaps"] && $unrouted == 0 &&
+            [session_figures "round $round, extracted after the swaps" $::judged_database $::judged_spef]} {
         write_result "round $round: extracted timing met after the swaps"
     }
 }

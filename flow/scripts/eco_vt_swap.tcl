@@ -145,17 +145,7 @@ proc vt_output_slack {cell property} {
 # the other check must keep through each swapped cell. Returns the number
 # of swaps that stand.
 proc vt_swap_repair {check margin other_margin slvt_cap {rounds 4} {tries 8}} {
-    if {$check eq "hold"} {
-        set delay min
-        set property slack_min
-        set other_property slack_max
-        set direction slower
-    } else {
-        set delay max
-        set property slack_max
-        set other_property slack_min
-        set direction faster
-    }
+    set delay [expr {$check eq "hold" ? "min" : "max"}]
     set kept 0
     for {set round 0} {$round < $rounds} {incr round} {
         # An empty path list stops this OpenSTA, so it is asked for paths
@@ -168,59 +158,81 @@ proc vt_swap_repair {check margin other_margin slvt_cap {rounds 4} {tries 8}} {
         }
         set kept_now 0
         foreach endpoint $endpoints {
-            for {set try 0} {$try < $tries} {incr try} {
-                set slack [vt_endpoint_slack $endpoint $property]
-                if {$slack >= $margin} break
-                set path [lindex [find_timing_paths -path_delay $delay -to [vt_endpoint $endpoint] \
-                    -group_path_count 1 -endpoint_path_count 1] 0]
-                # Data-path cells from the endpoint back; for setup, the
-                # slowest cells first, by the delay from input to output pin.
-                set cells [dict create]
-                set previous ""
-                foreach point [get_property $path points] {
-                    set pin [get_property $point pin]
-                    set arrival [get_property $point arrival]
-                    set inst [vt_swappable $pin]
-                    if {$inst ne "NULL"} {
-                        set name [get_full_name $inst]
-                        set stage [expr {$previous eq "" || [get_property $pin direction] ne "output" ? 0 : $arrival - $previous}]
-                        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 1] < $stage} {
-                            dict set cells $name [list $inst $stage]
-                        }
-                    }
-                    set previous $arrival
-                }
-                set candidates [dict values $cells]
-                if {$check eq "hold"} {
-                    set candidates [lreverse $candidates]
-                } else {
-                    set candidates [lsort -real -decreasing -index 1 $candidates]
-                }
-                set swapped 0
-                foreach candidate $candidates {
-                    set inst [lindex $candidate 0]
-                    set next [vt_next_cell $inst $direction]
-                    if {$next eq ""} continue
-                    if {[string match *_SL [get_name $next]] && [vt_slvt_share] >= $slvt_cap} continue
-                    set old [get_lib_cells -quiet */[get_property $inst ref_name]]
-                    replace_cell $inst $next
-                    set new_slack [vt_endpoint_slack $endpoint $property]
-                    set other [vt_output_slack $inst $other_property]
-                    if {$new_slack > $slack + 0.2 && $other >= $other_margin} {
-                        puts [format "%s swap: %s %s -> %s, %s %.2f -> %.2f ps" $check \
-                            [get_full_name $inst] [get_name [lindex $old 0]] [get_name $next] \
-                            $endpoint $slack $new_slack]
-                        incr kept
-                        incr kept_now
-                        set swapped 1
-                        break
-                    }
-                    replace_cell $inst [lindex $old 0]
-                }
-                if {!$swapped} break
-            }
+            incr kept_now [vt_swap_endpoint $check $endpoint $margin $other_margin $slvt_cap $tries]
         }
+        incr kept $kept_now
         if {$kept_now == 0} break
+    }
+    return $kept
+}
+
+# Swap cells on the worst path of one check to the endpoint of that full
+# name, one a try, until the endpoint's slack reaches target or no swap
+# gains. A swap stands where it gains more than 0.2 ps at the endpoint and
+# leaves the other check at other_margin on every path through the cell.
+# Returns the number of swaps that stand.
+proc vt_swap_endpoint {check endpoint target other_margin slvt_cap {tries 8}} {
+    if {$check eq "hold"} {
+        set delay min
+        set property slack_min
+        set other_property slack_max
+        set direction slower
+    } else {
+        set delay max
+        set property slack_max
+        set other_property slack_min
+        set direction faster
+    }
+    set kept 0
+    for {set try 0} {$try < $tries} {incr try} {
+        set slack [vt_endpoint_slack $endpoint $property]
+        if {$slack >= $target} break
+        set path [lindex [find_timing_paths -path_delay $delay -to [vt_endpoint $endpoint] \
+            -group_path_count 1 -endpoint_path_count 1] 0]
+        # Data-path cells from the endpoint back; for setup, the
+        # slowest cells first, by the delay from input to output pin.
+        set cells [dict create]
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            set inst [vt_swappable $pin]
+            if {$inst ne "NULL"} {
+                set name [get_full_name $inst]
+                set stage [expr {$previous eq "" || [get_property $pin direction] ne "output" ? 0 : $arrival - $previous}]
+                if {![dict exists $cells $name] || [lindex [dict get $cells $name] 1] < $stage} {
+                    dict set cells $name [list $inst $stage]
+                }
+            }
+            set previous $arrival
+        }
+        set candidates [dict values $cells]
+        if {$check eq "hold"} {
+            set candidates [lreverse $candidates]
+        } else {
+            set candidates [lsort -real -decreasing -index 1 $candidates]
+        }
+        set swapped 0
+        foreach candidate $candidates {
+            set inst [lindex $candidate 0]
+            set next [vt_next_cell $inst $direction]
+            if {$next eq ""} continue
+            if {[string match *_SL [get_name $next]] && [vt_slvt_share] >= $slvt_cap} continue
+            set old [get_lib_cells -quiet */[get_property $inst ref_name]]
+            replace_cell $inst $next
+            set new_slack [vt_endpoint_slack $endpoint $property]
+            set other [vt_output_slack $inst $other_property]
+            if {$new_slack > $slack + 0.2 && $other >= $other_margin} {
+                puts [format "%s swap: %s %s -> %s, %s %.2f -> %.2f ps" $check \
+                    [get_full_name $inst] [get_name [lindex $old 0]] [get_name $next] \
+                    $endpoint $slack $new_slack]
+                incr kept
+                set swapped 1
+                break
+            }
+            replace_cell $inst [lindex $old 0]
+        }
+        if {!$swapped} break
     }
     return $kept
 }

@@ -6,11 +6,22 @@
 # clock arrival. Run with CORNERS set to one corner and TIMING_MODE to func
 # or shift. scan_en is held as sign-off holds it, not left free as in the
 # repair steps.
+#
+# The final-stage ECO runs the same session on each round's database and
+# extraction, named by TIMING_DATABASE, TIMING_SPEF and TIMING_REPORT, and
+# with TIMING_SHORT_FILE also lists every endpoint whose hold slack lies
+# under TIMING_SHORT_MARGIN ps, one "name slack" line each.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+proc timing_file {name default} {
+    if {[env_var_exists_and_non_empty $name]} {
+        return $::env($name)
+    }
+    return $default
+}
+read_db [timing_file TIMING_DATABASE $::env(RESULTS_DIR)/6_final.odb]
 
 set corner $::env(CORNERS)
 set mode $::env(TIMING_MODE)
@@ -22,7 +33,7 @@ if {![file exists $sdc]} {
     error "final timing: no constraints $sdc for mode $mode"
 }
 
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef [timing_file TIMING_SPEF $::env(RESULTS_DIR)/6_final.spef]
 unset -nocomplain ::env(SCAN_ENABLE_FREE) ::env(TIMING_VIEWS)
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -56,12 +67,29 @@ if {[env_var_exists_and_non_empty TIMING_WINDOW_PORTS]} {
     }
 }
 
-set report [open $::env(REPORTS_DIR)/6_timing_${mode}_${corner}.rpt w]
+set report [open [timing_file TIMING_REPORT $::env(REPORTS_DIR)/6_timing_${mode}_${corner}.rpt] w]
 foreach line $lines {
     puts $line
     puts $report $line
 }
 close $report
+
+if {[env_var_exists_and_non_empty TIMING_SHORT_FILE]} {
+    set short [open $::env(TIMING_SHORT_FILE) w]
+    set count 0
+    # An empty path list stops this OpenSTA, so paths are asked for only
+    # when some endpoint is short.
+    lassign [worst_path min] worst
+    if {$worst < $::env(TIMING_SHORT_MARGIN)} {
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $::env(TIMING_SHORT_MARGIN)] {
+            puts $short [format "%s %.3f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+            incr count
+        }
+    }
+    close $short
+    puts "final timing $mode $corner: $count endpoints under $::env(TIMING_SHORT_MARGIN) ps of hold slack"
+}
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 2
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 2
 report_checks -path_delay max -format full_clock_expanded -digits 2
