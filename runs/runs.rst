@@ -387,6 +387,24 @@ WNS and TNS are setup figures in ps.
      - 0
      - 0 after the router's passes and after the ECO's rounds; drc and lvs pass
      - 4,850 cell area in 263,690 die, 70.3%; 32,571 placed cells of its own
+   * - :doc:`r34_eco_signoff_sessions`
+     - astc_lane
+     - third clean build for release 1.2, of ``4b4d20b``; repeats r33 exactly; SIGNOFF PASS, 27 checks, in make
+     - +9.29 at SS (final stage and sign-off)
+     - 0
+     - +9.37 at FF (sign-off)
+     - 0
+     - 0 after the router's passes; drc and lvs pass
+     - 8,362 cell area in 14,330 die; 59,948 placed cells
+   * - :doc:`r34_eco_signoff_sessions`
+     - astc_encoder
+     - same build; the ECO's round 1 met in its own session and missed in the sessions timed as sign-off times (-0.01 ps at FF, ``beat_data[111]``); round 2 met in both; SIGNOFF PASS, 29 checks, in make
+     - +4.40 at SS (sign-off)
+     - 0
+     - +3.05 at FF (sign-off)
+     - 0
+     - 0 after the router's passes and after the ECO's rounds; drc and lvs pass
+     - 4,843 cell area in 263,690 die, 70.3%; 32,437 placed cells of its own
    * - :doc:`checks_fail_once`
      - astc_lane, astc_encoder
      - project checks on bad inputs (r10, r14)
@@ -431,5 +449,6 @@ The time that CI takes, part by part, is recorded in :doc:`ci_time`.
    r30_lane_power_runs
    r32_release_1_2_build
    r33_release_1_2_build
+   r34_eco_signoff_sessions
    checks_fail_once
    ci_time

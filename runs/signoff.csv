@@ -1,19 +1,19 @@
 name,figure,value
 astc_encoder,bench_cycles_per_block_4x4,80
 astc_encoder,bench_cycles_per_block_6x6,140
-astc_encoder,cell_area_um2,4809.1
+astc_encoder,cell_area_um2,4842.98
 astc_encoder,core_area_um2,258712
 astc_encoder,die_area_um2,263690
 astc_encoder,excepted_endpoints,8
 astc_encoder,exceptions,6
-astc_encoder,hold_slack_ns,0.00157
+astc_encoder,hold_slack_ns,0.003045
 astc_encoder,max_delays_ns,10.889
 astc_encoder,period_ns,0.889
-astc_encoder,power_mw,171.475
-astc_encoder,setup_slack_ns,0.011055
+astc_encoder,power_mw,147.541
+astc_encoder,setup_slack_ns,0.004403
 astc_encoder,synth_cells,24845
 astc_encoder,timed_endpoints,30140
-astc_encoder,wire_length_um,455504
+astc_encoder,wire_length_um,459023
 astc_lane,cell_area_um2,8362.21
 astc_lane,core_area_um2,13806.5
 astc_lane,die_area_um2,14329.7

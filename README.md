@@ -35,25 +35,29 @@ corner, and the flow's final timing reads the same figures as sign-off in
 the reference model and both testbenches pass, with mutants and coverage
 passing at both levels.
 
-Release 1.2 (lane power) is in progress and is **not** signed off. Its
-second clean build r33 (`make -k -j2 signoff FLOW_VARIANT=r33` on commit
-`b9948a4`, runs record r33) signed the lane off inside make: SIGNOFF PASS
-with 27 checks, and its release run SIGNOFF PASS with 28 checks and
-`"release": true`. The lane draws **8.43 mW** on its workload run (release
-1.1: 10.43 mW, 19.2% less; goal 8.87 mW met): clock network 2.35,
-registers 2.65, logic 3.42 mW (runs record r32, whose figures r33 repeats
-exactly). Its setup is +9.3 ps at SS and hold +9.4 ps at FF, drop 0.357%,
-SLVT 15.8%, and its scan shift and clock report pass. The top's final
-stage met extracted timing after two routed ECO rounds, and its sign-off
-passed every slack item (setup and hold at every mode and corner) but
-**failed `clocks`**: clock slew 70.8 ps at TT against 60 (12 pins, worst
-`u_sequencer.reset_unit`, on a register leaf that also clocks a shortlist
-bank) and port skew 46.7 ps at SS against 44.45 (`scan_out_stage_5` and
-one other). The top's database from before the ECO fails the same way, so
-the fix lies in the top's tree step, and release 1.2 needs another clean
-build. The figures in the table below are release 1.1's; the interface
-and integration notes were brought up to date after r33 (commit
-`69ef151`), with no change to the RTL.
+Release 1.2 (lane power) is signed off at both levels but **not yet
+released**. Its third clean build r34 (`make -k -j2 signoff
+FLOW_VARIANT=r34` from an empty build folder, a build of commit `4b4d20b`,
+runs record r34) gave SIGNOFF PASS inside make at the lane (27 checks) and
+at the top (29 checks). The lane draws **8.43 mW** on its workload run
+(release 1.1: 10.43 mW, 19.2% less; goal 8.87 mW met): clock network 2.35,
+registers 2.65, logic 3.42 mW (runs record r32, whose figures r33 and r34
+repeat exactly). Its setup is +9.3 ps at SS and hold +9.4 ps at FF, drop
+0.357%, SLVT 15.8%. The top's setup is +4.4 ps at SS (at
+`gen_spine[3].u_stage.result_error_out[10]`), its hold +3.05 ps at FF in
+both modes, clock slew 51.2 ps at TT against 60, port skew 38.3 ps against
+44.45, power 147.5 mW (release 1.1: 171.5 mW) and drop 1.62%. The top's
+final stage accepts a database only once sessions timed as sign-off times,
+one mode and corner each, read 1 ps of setup and hold slack. make's post-layout scripts
+passed at both levels in r34: scan shift (lane: 2 chains, longest 3,726;
+top: 24 chains, longest 3,996), the clock reports (top: port registers
+within 24.0 ps of the mean, against 30), and flat timing of the assembled
+macro (setup +4.4 ps at SS, hold +3.1 ps at FF), and make wrote the
+hand-off views of both levels; its log shows no failed target, 5 h 54 min
+after the start.
+The release runs of release 1.2 have not been made, and
+[doc/signoff.rst](doc/signoff.rst) and the table below still give release
+1.1's figures (r26).
 
 Release 1.1 stays buildable from its commit: `git checkout 824f94a`, then
 `make -k -j2 signoff FLOW_VARIANT=r26` and `make release FLOW_VARIANT=r26`
@@ -63,9 +67,9 @@ Release 1.0 is the build of commit `3b87e35` (r24): SIGNOFF PASS at both
 levels, with setup +12.9 ps and hold +8.6 ps at the lane and setup
 +3.7 ps and hold +0.75 ps at the top, and its release runs passed.
 
-make's post-layout scripts all pass at both levels: scan shift, the clock
-reports and flat timing of the assembled macro (setup +11.2 ps at SS, hold
-+1.6 ps at FF). make ended with exit status 0 after 4 h 39 min, and the
+In release 1.1 (r26), make's post-layout scripts all pass at both levels:
+scan shift, the clock reports and flat timing of the assembled macro
+(setup +11.2 ps at SS, hold +1.6 ps at FF). make ended with exit status 0 after 4 h 39 min, and the
 hand-off views of both levels are in build/handoff/. The release runs on
 the same databases (`signoff run --release`, the two lines of
 `make release`) give SIGNOFF PASS at both levels (lane: 28 checks; top: 30 checks, both with `"release": true`).
@@ -116,17 +120,14 @@ own checks each seen to fail on a bad input, and CI with its checks side by
 side.
 
 Open, and seen but left alone:
-- release 1.2: the top's clock tree on r33 fails sign-off's `clocks`
-  (clock slew at TT on the leaf that drives `u_sequencer.reset_unit` and
-  the shortlist bank `g_bank[0]`, whose 25 fF clock pin outweighs the
-  leaf's 32 registers; port skew of `scan_out_stage_5`, 2.2 ps over at
-  SS). Then one clean `make signoff` that exits 0 and both release runs.
-  Two flow changes made after r33 wait for that build: the tree step gives
-  each SRAM clock pin a leaf buffer of its own (commit `f85a85f`; on a copy
-  of r33's placement the worst register clock slew after global route fell
-  from 99.4 to 82.1 ps at SS on the estimate), and the final-stage ECO
-  moves an SRAM clock pin only off a gated leaf (commit `2682614`; r33's
-  move cost a tile bank 17 ps of hold). The port skew is not yet addressed,
+- release 1.2: the release runs of both levels on r34's databases
+  (`make release FLOW_VARIANT=r34`), then doc/signoff.rst and the table
+  below from r34,
+- the top's setup at SS is +4.4 ps in r34, against +21.7 ps in r33, whose
+  tree step differed (commit `f85a85f` came between them),
+- the flow's `shift` sessions read the resolve registers' hold at FF up to
+  2.8 ps lower than its `func` sessions (r34), so the final stage's
+  acceptance is stricter than sign-off there; the cause is not known,
 - the lane's rtl check rests on two `[[retimed]]` entries for the merged
   enable flops of the mode decode and the partition hash; one delay line
   for both gates in the RTL would remove them,
